@@ -21,7 +21,8 @@ port                      dir     function
 ========================  ======  ==========================================================================
 
 Each reset is synchronized into its own domain by a two-stage synchronizer, and all logic uses synchronous reset.
-Both resets must be held low for at least 16 ns (20 ``core_clk`` and 8 ``host_clk`` cycles). This covers the
+Both resets must be held low for at least 20 ``core_clk`` cycles and 8 ``host_clk`` cycles of the clocks in use (16
+ns in functional mode). This covers the
 synchronizer of the own domain, the reset synchronizer that carries the reset into the other domain, and the two
 clock-crossing FIFOs.
 
@@ -84,14 +85,14 @@ Field engines
 Each partition has four field engines. Every counted descriptor is entered in all four, at the same time, for the
 slot ``s = desc[69:64]``.
 
-=======  ==================  ============================================  ================================
-field    engine              value (16 bits)                               bin (0 to 31)
-=======  ==================  ============================================  ================================
-0        length              ``desc[15:0]``                                length range table below
-1        L4 source port      ``desc[31:16]``                               fold of the value
-2        L4 destination port ``desc[47:32]``                               fold of the value
-3        TTL and TCP flags   ``{desc[55:48], desc[71] ? desc[63:56] : 0}`` fold of the value
-=======  ==================  ============================================  ================================
+=======  ====================  ==============================================  ==========================
+field    engine                value (16 bits)                                 bin (0 to 31)
+=======  ====================  ==============================================  ==========================
+0        length                ``desc[15:0]``                                  length range table below
+1        L4 source port        ``desc[31:16]``                                 fold of the value
+2        L4 destination port   ``desc[47:32]``                                 fold of the value
+3        TTL and TCP flags     ``{desc[55:48], desc[71] ? desc[63:56] : 0}``   fold of the value
+=======  ====================  ==============================================  ==========================
 
 Fields 1 and 2 are entered only when ``desc[70]`` is 1. Fields 0 and 3 are always entered.
 
@@ -141,25 +142,25 @@ Slots that receive no descriptors are cleared and reported like any other: their
 tables.
 
 Epoch length bounds. ``EPOCH_LEN`` is at least 16,384 and at most 125,000 cycles. The lower bound covers the walk
-and merge at line rate (about 13,000 cycles, measured by the workload test) and the signature wait budget of 2,048
-cycles. The upper bound keeps every 16-bit counter from saturating within one slot's window at line rate: the window
-is at most ``EPOCH_LEN`` plus one walk (about 11,000 cycles), and 136,000 cycles at 20 descriptors per 42 cycles is
-64,762 descriptors. Counters still saturate rather than wrap if the bound is broken.
+and merge at line rate (about 13,000 cycles, an estimate that the workload test measures) and the signature wait
+budget of 2,048 cycles. The upper bound keeps every 16-bit counter from saturating within one slot's window at line
+rate. The window is ``EPOCH_LEN`` plus the difference between the times that two walks take to reach the slot, which
+is under 11,000 cycles, and 136,000 cycles at 20 descriptors per 42 cycles is 64,762 descriptors. Counters still saturate rather than wrap if the bound is broken.
 
 Export bus (partition to top)
 -----------------------------
 
-=================  ======  ================================================================
-port               dir     function
-=================  ======  ================================================================
-``epoch_end``      in      one-cycle pulse, start a walk
-``exp_req``        in      one-cycle pulse, request one field of one slot's record
-``exp_slot[5:0]``  in      slot of the request, valid with ``exp_req``
-``exp_field[1:0]`` in      field of the request, valid with ``exp_req``
-``exp_valid``      out     beat valid
-``exp_last``       out     last beat of a response
-``exp_data[63:0]`` out     beat data
-=================  ======  ================================================================
+==================  ======  ================================================================
+port                dir     function
+==================  ======  ================================================================
+``epoch_end``       in      one-cycle pulse, start a walk
+``exp_req``         in      one-cycle pulse, request one field of one slot's record
+``exp_slot[5:0]``   in      slot of the request, valid with ``exp_req``
+``exp_field[1:0]``  in      field of the request, valid with ``exp_req``
+``exp_valid``       out     beat valid
+``exp_last``        out     last beat of a response
+``exp_data[63:0]``  out     beat data
+==================  ======  ================================================================
 
 The top asks for the fields of a slot in the order 0, 1, 2, 3, and asks again only after the previous response's
 ``exp_last``. A partition answers a request once its record buffer holds that slot, so a request may wait for the
@@ -191,8 +192,10 @@ status record.
 
 Signature wait budget. When the signature FIFO towards ``host_clk`` is full, the share test waits, for at most 2,048
 cycles in total in each epoch. Once an epoch's budget is used up, each signature or status record that finds the
-FIFO full is dropped and counted. A host that keeps ``sig_tready`` high never loses a signature, and a host that holds
-it low delays the merge by at most 2,048 cycles an epoch.
+FIFO full is dropped and counted. A host that holds ``sig_tready`` low delays the merge by at most 2,048 cycles an
+epoch. A record takes five core cycles to leave at the host side, so the budget covers about 400 records more than
+drain while the merge runs. A host that keeps ``sig_tready`` high therefore loses no record unless one epoch reports
+more than that.
 
 Configuration stream (``cfg_t*``, AXI4-Stream slave, ``host_clk``)
 -------------------------------------------------------------------
