@@ -1,0 +1,73 @@
+{
+  "top": "afg_port",
+  "files": [
+    "rtl/afg_port.v",
+    "rtl/afg_intake.v",
+    "rtl/afg_engine.v",
+    "rtl/afg_export.v",
+    "rtl/afg_mbist.v",
+    "rtl/afg_hist_ram.v",
+    "rtl/afg_topk_ram.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    }
+  ],
+  "reset": {
+    "port": "port_rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "afg_tb",
+    "files": [
+      "rtl/afg_top.v",
+      "rtl/afg_clamp.v",
+      "rtl/afg_pwr_seq.v",
+      "rtl/afg_host_rx.v",
+      "rtl/afg_host_tx.v",
+      "rtl/afg_cdc_fifo.v",
+      "rtl/afg_cfg.v",
+      "rtl/afg_epoch.v",
+      "rtl/afg_merge.v",
+      "rtl/afg_share.v",
+      "rtl/afg_sync.v",
+      "rtl/afg_icg.v",
+      "tb/afg_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 2,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/afg_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/afg_port/setup.tcl",
+    "sdc": [
+      "constraints/afg_port.func.sdc",
+      "constraints/afg_port.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_desc_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,16 @@
+// Partition clock gate
+module afg_icg (
+    input  clk,
+    input  enable,
+    input  test_enable,
+    output gated_clk
+);
+
+    ICGx2_ASAP7_75t_R u_cell (
+        .CLK(clk),
+        .ENA(enable),
+        .SE(test_enable),
+        .GCLK(gated_clk)
+    );
+
+endmodule
