@@ -41,11 +41,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 2,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=flood",
+      "+test=maxlen",
+      "+test=backpressure",
+      "+test=merge",
+      "+test=config",
+      "+test=power",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=reset_cdc +seed=3",
+      "+test=mbist"
     ]
   },
   "spec": "doc/spec.rst",
