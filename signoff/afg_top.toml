@@ -15,3 +15,11 @@ model = ["tb/macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/afg_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afg_top.shift.sdc"]
