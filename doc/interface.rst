@@ -164,7 +164,8 @@ port                dir     function
 
 The top asks for the fields of a slot in the order 0, 1, 2, 3, and asks again only after the previous response's
 ``exp_last``. A partition answers a request once its record buffer holds that slot, so a request may wait for the
-walk. The answer to field 3 releases the record buffer.
+walk, and never sooner than three cycles after ``exp_req`` (the top issues the next port's request on that
+assumption). The answer to field 3 releases the record buffer.
 
 A response is ``1 + ceil(TOPK_DEPTH / 2)`` beats on consecutive cycles:
 
@@ -193,9 +194,14 @@ status record.
 Signature wait budget. When the signature FIFO towards ``host_clk`` is full, the share test waits, for at most 2,048
 cycles in total in each epoch. Once an epoch's budget is used up, each signature or status record that finds the
 FIFO full is dropped and counted. A host that holds ``sig_tready`` low delays the merge by at most 2,048 cycles an
-epoch. A record takes five core cycles to leave at the host side, so the budget covers about 400 records more than
-drain while the merge runs. A host that keeps ``sig_tready`` high therefore loses no record unless one epoch reports
-more than that.
+epoch. A record takes five core cycles to leave at the host side, and the FIFO holds eight. With ``sig_tready`` high,
+a field that reports more than about ten records therefore waits about four cycles for each further record, and
+such waits use up the budget after about 500 records in one epoch. A host that keeps ``sig_tready`` high loses no
+record unless the limits let one epoch report more than that (a limit of 1/256 on every slot of one field can).
+
+The merge takes one cycle for each record it reports, beyond the walk. An epoch with many records can therefore
+finish its merge after the next ``epoch_end``. That end is remembered, and the next merge and walk start when the
+current ones finish, so nothing is lost, but the epoch starts late.
 
 Configuration stream (``cfg_t*``, AXI4-Stream slave, ``host_clk``)
 -------------------------------------------------------------------

@@ -1,10 +1,7 @@
-// Merge of the eight ports' top-k lists, one slot and one field at a time. For
-// each field the merge starts a request chain at port 0, the slices above the
-// partitions pass it on to the next port as each response begins, and every
-// response is folded into a single candidate list in order of first appearance.
-// Two entries a beat go through a match stage, which compares them with the whole
-// list, and an update stage, which adds each count to its matching candidate or
-// appends the entry. Once port 7 is merged the share test reads the list.
+// This block merges the eight ports' top-k lists, one slot and one field at a time.
+// We ask the ports for the field in turn and fold every response into a single
+// candidate list, in order of first appearance. The two entries of each beat are
+// matched against the whole list in one stage and added or appended in the next.
 module afg_merge #(
     parameter TOPK_DEPTH = 8
 ) (

@@ -1,9 +1,8 @@
-// Power sequencer for the eight partitions on VDD_SW. It answers the power
-// manager's four-phase pwr_req/pwr_ack handshake: on the way down it stops the
-// merge, closes the clamps, asserts port_rst and stops the partition clocks before
-// dropping pwr_ack; on the way up it starts the clocks, holds port_rst for 16
-// cycles, opens the clamps during that reset and raises pwr_ack once every
-// partition reports init_done.
+// Power sequencer for the partitions on VDD_SW, driven by the pwr_req and pwr_ack
+// handshake. On the way down it stops the merge, closes the clamps once the merge is
+// idle, resets the partitions and stops their clocks before pwr_ack falls. On the way
+// up it starts the clocks, holds port_rst for 16 cycles, opens the clamps near its
+// end and raises pwr_ack once every partition reports init_done.
 module afg_pwr_seq (
     input            clk,
     input            reset,

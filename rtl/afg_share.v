@@ -1,9 +1,8 @@
-// Share test and signature output. A candidate with merged count c is reported
-// when 256 * c >= limit * T, which we test as c >= ceil(limit * T / 256) against
-// every candidate at once; the threshold comes from a shift-and-add multiply that
-// starts as soon as the slot total is known. Reported candidates leave in list
-// order, one record a cycle, into the signature FIFO. When the FIFO is full the
-// test waits, up to 2,048 cycles an epoch, and after that drops and counts.
+// The share test reports the candidates of a field whose merged count reaches the
+// profile's share of the slot total. A shift-and-add multiply turns the limit into a
+// threshold of ceil(limit * T / 256), and every candidate is compared with it at once.
+// Reported candidates go to the signature FIFO in list order, one a cycle. On a full
+// FIFO we wait, up to 2,048 cycles an epoch, and after that we drop and count.
 module afg_share #(
     parameter ENTRIES = 64
 ) (

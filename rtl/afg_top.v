@@ -712,13 +712,10 @@ module afg_top (
         .fifo_data(sig_record)
     );
 
-    // Signature FIFO. A host that keeps sig_tready high takes a record every 5
-    // core cycles, about ten in the 50 cycles that the merge spends on each
-    // field, so it empties the FIFO between fields. Eight records and the drain
-    // during the emission then take up to 10 reports of a field without a wait,
-    // and a field with more waits about 4 cycles for each further report. Such
-    // a host uses up the 2,048-cycle budget only beyond about 500 of those
-    // extra reports in one epoch, far past any useful share limit.
+    // Signature FIFO. An always-ready host takes a record every 5 core cycles and
+    // empties the FIFO between fields, so a field reports about 10 records without
+    // a wait and each further one waits about 4 cycles. The 2,048-cycle budget is
+    // used up after about 500 such records in one epoch.
     wire              tx_read;
     wire [RECORD-1:0] tx_record;
     wire              tx_empty;

@@ -1592,7 +1592,8 @@ module afg_tb;
       @(posedge host_clk);
     repeat (random_below(20)) @(posedge host_clk);
     host_reset(16.0);
-    cfg_write(1, 3, 1);
+    // A limit of 16/256 keeps the epoch's records within the signature wait budget, so only a reset can drop them.
+    cfg_write(1, 3, 16);
     wait_status(0, 40000);
 
     // the write after the host reset is in effect
