@@ -1,0 +1,28 @@
+# afg_port views for the top: abstract LEF and one Liberty corner per session
+source flow/afg_port/setup.tcl
+set corner $::env(CORNER)
+
+read_kit_lefs
+read_kit_liberty $corner
+read_db [stage_file afg_port place]
+
+# write_timing_model adds the clock port's driving cell to every arc, so the views are written without it.
+rename set_driving_cell kit_set_driving_cell
+proc set_driving_cell {args} {
+    set ports {}
+    foreach port [lindex $args end] {
+        if {[get_full_name $port] ne "core_clk"} {
+            lappend ports $port
+        }
+    }
+    kit_set_driving_cell {*}[lrange $args 0 end-1] $ports
+}
+read_sdc $main_sdc
+
+set_kit_rc
+estimate_parasitics -placement
+write_timing_model -library_name afg_port_$corner -cell_name afg_port build/afg_port/afg_port_$corner.lib
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers build/afg_port/afg_port.lef
+}
