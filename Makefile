@@ -79,3 +79,25 @@ ci-flow: port-place
 
 clean-flow:
 	rm -rf build/afg_port build/afg_top
+
+# CI: the checks of every landing. The function checks and the early checks run through signoff; the flow runs
+# the partition through global placement, and the floorplan check must pass on it and fail on its bad case.
+SIGNOFF := signoff run -j 8
+.PHONY: ci ci-function ci-early ci-floorplan
+
+ci: ci-function ci-flow ci-early ci-floorplan
+
+ci-function:
+	$(SIGNOFF) signoff/afg_port.toml --only lock,design,bench,mutants --out build/ci/afg_port.function
+	$(SIGNOFF) signoff/afg_top.toml --only lock,design,bench,mutants --out build/ci/afg_top.function
+
+ci-early: port-place top-synth
+	$(SIGNOFF) signoff/afg_port.toml --early build/afg_port/place.odb --out build/ci/afg_port.early
+	$(SIGNOFF) signoff/afg_top.toml --early build/afg_top/synth.v --out build/ci/afg_top.early
+
+ci-floorplan: port-place
+	mkdir -p build/ci
+	ODB=build/afg_port/place.odb $(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee build/ci/floorplan.log
+	! ODB=build/afg_port/place.odb BREAK=tests/cases/floorplan_bad.tcl $(OPENROAD) tests/check_floorplan.tcl \
+		> build/ci/floorplan_bad.log 2>&1
+	grep -q "FLOORPLAN FAIL" build/ci/floorplan_bad.log

@@ -1,0 +1,32 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the SS corner (0.63 V, 100 C), core clock 800 ps,
+5% derates and 10% on the fakeram views. Before the clock tree, clocks are ideal and parasitics are estimated
+from placement. Cells are standard cells as placed, taps and endcaps apart. A dash is a figure that the stage
+does not have yet.
+
+=====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
+run    level       commit       stage reached   WNS (ps)    TNS (ns)  hold      overflow  DRC    cells / utilization
+=====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
+P1     afg_port    before RTL   placement       -248.8      -27.9     --        --        --     33,454 / 55.3%
+                   commit
+P3     afg_port    before RTL   placement       +10.7       0         --        --        --     29,474 / 54.4%
+                   commit
+P4     afg_port    before RTL   placement       -35.3       -0.60     --        --        --     23,562 / 54.3%
+                   commit
+P5     afg_port    50e1b08      placement       +23.8       0         +5.9 (1)  --        --     26,009 / 54.3%
+T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
+                   commit
+T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
+=====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
+
+(1) Hold with ideal clocks, before any hold repair.
+(2) The partitions count as macros in the top's utilization.
+
+Records:
+
+- ``port_first_placement.rst``: P1, P2 and P3, the macro read paths and the ABC target.
+- ``topk_depth.rst``: P3, P4 and P5, the choice of ``TOPK_DEPTH``.
+- ``top_first_placement.rst``: T1 and T2, the merge path, ``port_rst`` and the top's grid.
+- ``bench_reset_budget.rst``: the host reset test that used up the signature wait budget.
