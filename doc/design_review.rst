@@ -30,7 +30,7 @@ again in the same way (S1 to S4). Every fix below is part of the specification a
        into the new epoch.
      - blocks function
      - The burst reads and clears the top-k words in its second macro slot, after the last write-back.
-     - test=topk, a flood to one slot across an epoch end, every descriptor in exactly one epoch's total and table
+     - test=flood, a flood to one slot across an epoch end, every descriptor in exactly one epoch's total and table
    * - R3
      - The kit's ``fakeram_256x128`` model ORs the write data into the word, so a clear leaves old ones set and the
        March test fails. The ``fakeram7_64x256`` model is an empty stub.
@@ -58,8 +58,8 @@ again in the same way (S1 to S4). Every fix below is part of the specification a
      - blocks function
      - ``EPOCH_LEN`` is clamped to 16,384 to 125,000 cycles, so no counter saturates within a slot's window at line
        rate. Counters saturate rather than wrap.
-     - test=epoch_bounds, a one-bin flood at the maximum length, and test=config, writes below, at and above both
-       bounds
+     - test=maxlen, a one-bin flood at the maximum length and writes beyond both bounds, clamped in the status
+       record, and test=config, a length write with upper bits set
    * - R7
      - A host that holds ``sig_tready`` low stops the merge, the partitions keep their records, and a slot closes
        only at its burst, so the slots late in the walk stay open across two epochs.
@@ -102,25 +102,26 @@ again in the same way (S1 to S4). Every fix below is part of the specification a
      - blocks function
      - The new entry takes the replaced count plus one, and the bin count only decides whether it may replace. A
        merged count is then at most T / ``TOPK_DEPTH`` too high.
-     - test=topk, a single value in the bin of a flood, tables checked against the reference model
+     - test=merge, a single value in the bin of a flood, into a table with room and into a full one, checked against
+       the bench's scoreboard, and the reference model's self-test
    * - S2
      - Empty entries are zero words, the same as value 0 with count 0. In an idle slot (T = 0) each passes the share
        test as value 0, and in a busy slot they merge with a real value 0 (port 0 or TTL 0).
      - blocks function
      - Count 0 marks an empty entry. It never matches, is never merged or reported, and is sent as zero.
-     - test=merge, idle slots and value 0 in every field, and test=topk
+     - test=merge, idle slots and source port 0 in a busy slot, and test=flood
    * - S3
      - With records dropped whenever the FIFO is full, one slot with many passing values fills the FIFO faster than
        the host side drains it (one record every five core cycles), so records are lost with ``sig_tready`` always
        high.
      - blocks function
-     - The bounded wait of R7. An always-ready host then loses nothing up to about 400 records an epoch.
-     - test=backpressure, an always-ready host and one field with many passing values, no record dropped
+     - The bounded wait of R7. An always-ready host then loses nothing up to about 500 waiting records an epoch.
+     - test=merge, twenty values at 5% against a 4% limit, all reported with the host always ready
    * - S4
      - The epoch timer runs during power-up. An epoch end just before ``pwr_ack`` rises starts walks that the merge
        does not follow, and the merge's first slot 0 reads a record that closed an epoch earlier.
      - blocks function
      - The timer is held at zero and ``epoch_end`` low until ``pwr_ack`` rises, so the first end comes ``EPOCH_LEN``
        cycles later for the merge and every partition alike.
-     - test=power, ``pwr_ack`` rising at several phases of the timer, first ``epoch_end`` exactly ``EPOCH_LEN``
-       cycles after it
+     - test=power, the first epoch end comes ``EPOCH_LEN`` cycles after ``pwr_ack`` rises (to within the bench's
+       100-cycle resolution) and slot 0's first record is fresh

@@ -246,6 +246,10 @@ burst waits for the top to take the previous record. It needs about 200 cycles a
 request latency and the share test), more than the 176 cycles of the drain, so the walk and merge at line rate take
 about 64 x 200 = 13,000 cycles (estimate, to be measured by the workload test). The signature wait budget below adds
 up to 2,048 cycles, which gives 15,048 cycles. The bound is rounded up to 16,384, a margin of 1,336 cycles (about 8%).
+The merge also spends one cycle on each record that it reports, so the margin covers about 1,300 records an epoch
+without waits. An epoch with more ends its merge after the next epoch end. Nothing is lost then: the partitions and
+the merge remember one end and start the next walk as soon as the current one finishes, so that epoch starts late
+(seen in a bench probe with 2,280 records in one epoch, whose merge ended 499 cycles after the next end).
 
 The upper bound keeps every 16-bit counter below saturation at line rate. A slot's window runs from its burst in one
 epoch to its burst in the next, so it lasts ``EPOCH_LEN`` plus the difference in how long the two walks took to reach
