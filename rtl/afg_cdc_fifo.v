@@ -73,10 +73,17 @@ module afg_cdc_fifo #(
         end
     end
 
-    always @(posedge wr_clk) begin
-        if (push)
-            storage[WIDTH*wr_binary[DEPTH_LOG2-1:0] +: WIDTH] <= wr_data;
-    end
+    // One write enable per entry. A variable part-select here comes out of Yosys as a negative shift, and the
+    // simulator of the sign-off's Yosys-read RTL evaluates that as zero.
+    genvar k;
+    generate
+        for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
+            always @(posedge wr_clk) begin
+                if (push && wr_binary[DEPTH_LOG2-1:0] == k)
+                    storage[WIDTH*k +: WIDTH] <= wr_data;
+            end
+        end
+    endgenerate
 
     // Read side
     wire          pop = rd_en & ~rd_empty;

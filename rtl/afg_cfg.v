@@ -36,12 +36,12 @@ module afg_cfg (
             entry_valid <= fifo_read;
     end
 
+    // The entry is taken in every cycle and used only when valid, which keeps
+    // the FIFO's empty flag off the 25 data bits.
     always @(posedge clk) begin
-        if (fifo_read) begin
-            entry_code <= fifo_data[24:23];
-            entry_index <= fifo_data[22:17];
-            entry_value <= fifo_data[16:0];
-        end
+        entry_code <= fifo_data[24:23];
+        entry_index <= fifo_data[22:17];
+        entry_value <= fifo_data[16:0];
     end
 
     wire write_limit = entry_valid & (entry_code == 2'd1);
@@ -54,21 +54,22 @@ module afg_cfg (
     // Profiles, indexed by slot
     reg [255:0] slot_table;
 
+    // Reset is written as a write of zero to every entry, so each bit needs one
+    // mux and no separate reset gate.
+    wire [7:0] limit_data = entry_value[7:0] & {8{~reset}};
+    wire [3:0] profile_data = entry_value[3:0] & {4{~reset}};
+
     genvar k;
     generate
         for (k = 0; k < 64; k = k + 1) begin : g_entry
             always @(posedge clk) begin
-                if (reset)
-                    limit_table[8*k +: 8] <= 8'd0;
-                else if (write_limit & (entry_index == k))
-                    limit_table[8*k +: 8] <= entry_value[7:0];
+                if (reset | (write_limit & (entry_index == k)))
+                    limit_table[8*k +: 8] <= limit_data;
             end
 
             always @(posedge clk) begin
-                if (reset)
-                    slot_table[4*k +: 4] <= 4'd0;
-                else if (write_slot & (entry_index == k))
-                    slot_table[4*k +: 4] <= entry_value[3:0];
+                if (reset | (write_slot & (entry_index == k)))
+                    slot_table[4*k +: 4] <= profile_data;
             end
         end
     endgenerate

@@ -1,7 +1,8 @@
 // This block merges the eight ports' top-k lists, one slot and one field at a time.
 // We ask the ports for the field in turn and fold every response into a single
 // candidate list, in order of first appearance. The two entries of each beat are
-// matched against the whole list in one stage and added or appended in the next.
+// matched against the whole list in one stage, read, summed and appended in the
+// next, and their counts are written back in the third.
 module afg_merge #(
     parameter TOPK_DEPTH = 8
 ) (
@@ -39,6 +40,10 @@ module afg_merge #(
 
     output reg [8*TOPK_DEPTH-1:0]    list_valid,
     output     [19*8*TOPK_DEPTH-1:0] list_count,
+    output reg [8*TOPK_DEPTH-1:0]    write_a,
+    output reg [8*TOPK_DEPTH-1:0]    write_b,
+    output reg [18:0]                write_sum_a,
+    output reg [18:0]                write_sum_b,
     input      [8*TOPK_DEPTH-1:0]    pick,
     output reg [15:0]                pick_value,
     output     [18:0]                pick_count
@@ -303,9 +308,12 @@ module afg_merge #(
         match_count_b <= count_b;
     end
 
-    // Update stage. Entries of one port are distinct, so the two lanes never
-    // touch the same candidate, and a port's later beats never need the
-    // candidates that its earlier beats are still writing.
+    // Read stage. The matched counts are read and summed here, and appends
+    // take their candidates at once, so the next port's first beat, two cycles
+    // behind this port's last, already matches against them. Entries of one
+    // port are distinct, so the two lanes never touch the same candidate, and
+    // a port's later beats never need the candidates that its earlier beats
+    // are still writing.
     reg [18:0] read_a;
     reg [18:0] read_b;
     integer r;
@@ -323,39 +331,63 @@ module afg_merge #(
 
     assign pick_count = read_a;
 
-    wire [18:0] sum_a = read_a + {3'd0, match_count_a};
-    wire [18:0] sum_b = read_b + {3'd0, match_count_b};
-
     wire               append_a = match_use_a & ~|match_a;
     wire               append_b = match_use_b & ~|match_b;
     wire [ENTRIES-1:0] free = ~list_valid & {list_valid[ENTRIES-2:0], 1'b1};
     wire [ENTRIES-1:0] place_a = append_a ? free : {ENTRIES{1'b0}};
     wire [ENTRIES-1:0] place_b = ~append_b ? {ENTRIES{1'b0}} : append_a ? {free[ENTRIES-2:0], 1'b0} : free;
-    wire [ENTRIES-1:0] select_a = match_a | place_a;
-    wire [ENTRIES-1:0] select_b = match_b | place_b;
+    wire [ENTRIES-1:0] keep = ~(place_a | place_b);
 
     always @(posedge clk) begin
         if (reset | launch)
             list_valid <= {ENTRIES{1'b0}};
         else
-            list_valid <= list_valid | select_a | select_b;
+            list_valid <= list_valid | place_a | place_b;
     end
 
-    // Each candidate takes lane a, lane b or itself. The selects are one-hot,
-    // so the update is written as an AND-OR, which maps to one AO222 a bit
-    // instead of two muxes.
-    wire [ENTRIES-1:0] hold = ~(select_a | select_b);
+    // Two appends in one beat take neighbouring candidates, so the even and
+    // the odd candidates each need only one value bus.
+    reg         fill_odd;
+    wire [15:0] first_value = append_a ? match_value_a : match_value_b;
+    wire [15:0] even_value = fill_odd ? match_value_b : first_value;
+    wire [15:0] odd_value = fill_odd ? first_value : match_value_b;
+
+    always @(posedge clk) begin
+        if (reset | launch)
+            fill_odd <= 1'b0;
+        else
+            fill_odd <= fill_odd ^ append_a ^ append_b;
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_a <= {ENTRIES{1'b0}};
+            write_b <= {ENTRIES{1'b0}};
+        end else begin
+            write_a <= match_a | place_a;
+            write_b <= match_b | place_b;
+        end
+    end
+
+    always @(posedge clk) begin
+        write_sum_a <= read_a + {3'd0, match_count_a};
+        write_sum_b <= read_b + {3'd0, match_count_b};
+    end
+
+    // Write stage. Each count takes lane a, lane b or itself. The selects are
+    // one-hot, so the update is written as an AND-OR, which maps to one AO222
+    // a bit instead of two muxes.
+    wire [ENTRIES-1:0] hold = ~(write_a | write_b);
 
     genvar k;
     generate
         for (k = 0; k < ENTRIES; k = k + 1) begin : g_candidate
             always @(posedge clk) begin
-                list_value[16*k +: 16] <= (list_value[16*k +: 16] & {16{hold[k]}}) |
-                                          (match_value_a & {16{select_a[k]}}) |
-                                          (match_value_b & {16{select_b[k]}});
+                if (~keep[k])
+                    list_value[16*k +: 16] <= (k % 2 == 1) ? odd_value : even_value;
                 list_total[19*k +: 19] <= (list_total[19*k +: 19] & {19{hold[k]}}) |
-                                          (sum_a & {19{select_a[k]}}) |
-                                          (sum_b & {19{select_b[k]}});
+                                          (write_sum_a & {19{write_a[k]}}) |
+                                          (write_sum_b & {19{write_b[k]}});
             end
         end
     endgenerate

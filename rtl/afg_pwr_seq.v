@@ -86,8 +86,7 @@ module afg_pwr_seq (
         end
     end
 
-    // Outputs, one register per partition so that each copy sits above its
-    // partition. Keep stops synthesis from merging the identical copies.
+    // Outputs
     wire clocks_on = (state == START) | (state == INIT) | (state == ON) | (state == DRAIN) |
                      (state == ISOLATE) | (state == RESET);
     wire resetting = (state == OFF) | (state == START) | (state == RESET) | (state == STOP);
@@ -96,28 +95,48 @@ module afg_pwr_seq (
     wire acknowledged = (state == ON) | (state == DRAIN) | (state == ISOLATE) | (state == RESET) |
                         (state == STOP);
 
-    (* keep = "true" *) reg [7:0] clock_on;
-    (* keep = "true" *) reg [7:0] reset_on;
-    (* keep = "true" *) reg [7:0] iso_open;
-
     always @(posedge clk) begin
         if (reset) begin
-            clock_on <= 8'd0;
-            reset_on <= 8'hFF;
-            iso_open <= 8'd0;
             pwr_ack <= 1'b0;
             merge_stop <= 1'b1;
         end else begin
-            clock_on <= {8{clocks_on}};
-            reset_on <= {8{resetting}};
-            iso_open <= {8{open}};
             pwr_ack <= acknowledged;
             merge_stop <= (state != ON);
         end
     end
 
-    assign clock_enable = clock_on;
-    assign port_rst = reset_on;
+    // Partition controls, one flop per partition so that each copy can sit
+    // above its partition. They are kit cells because synthesis merges
+    // identical inferred flops whatever their attributes, and the port_rst
+    // input leaves no time for wire across the die. The cell has only an
+    // inverted output, so each copy stores the inverse of its next value.
+    wire clock_next = ~reset & clocks_on;
+    wire reset_next = reset | resetting;
+    wire open_next = ~reset & open;
+    wire [7:0] iso_open;
+
+    genvar i;
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_copy
+            DFFHQNx1_ASAP7_75t_R u_clock_on (
+                .CLK(clk),
+                .D(~clock_next),
+                .QN(clock_enable[i])
+            );
+
+            DFFHQNx1_ASAP7_75t_R u_reset_on (
+                .CLK(clk),
+                .D(~reset_next),
+                .QN(port_rst[i])
+            );
+
+            DFFHQNx1_ASAP7_75t_R u_iso_open (
+                .CLK(clk),
+                .D(~open_next),
+                .QN(iso_open[i])
+            );
+        end
+    endgenerate
 
     // Test mode opens the clamps and the clock gates without the flops above,
     // which sit in a scan chain.

@@ -1,8 +1,9 @@
 // The share test reports the candidates of a field whose merged count reaches the
-// profile's share of the slot total. A shift-and-add multiply turns the limit into a
-// threshold of ceil(limit * T / 256), and every candidate is compared with it at once.
-// Reported candidates go to the signature FIFO in list order, one a cycle. On a full
-// FIFO we wait, up to 2,048 cycles an epoch, and after that we drop and count.
+// profile's share of the slot total. A shift-and-add multiply, two limit bits a cycle,
+// turns the limit into a threshold of ceil(limit * T / 256), and every candidate is
+// compared with it in every cycle. The first reported candidate is kept as a
+// registered one-hot pick, and the records leave in list order, one a cycle. On a
+// full FIFO we wait, up to 2,048 cycles an epoch, and after that we drop and count.
 module afg_share #(
     parameter ENTRIES = 64
 ) (
@@ -24,6 +25,10 @@ module afg_share #(
 
     input      [ENTRIES-1:0]   list_valid,
     input      [19*ENTRIES-1:0] list_count,
+    input      [ENTRIES-1:0]   write_a,
+    input      [ENTRIES-1:0]   write_b,
+    input      [18:0]          write_sum_a,
+    input      [18:0]          write_sum_b,
     output reg [ENTRIES-1:0]   pick,
     input      [15:0]          pick_value,
     input      [18:0]          pick_count,
@@ -51,6 +56,9 @@ module afg_share #(
     reg [23:0] threshold;
     reg        threshold_ready;
 
+    wire [31:0] partial_low = multiplier[0] ? multiplicand : 32'd0;
+    wire [31:0] partial_high = multiplier[1] ? {multiplicand[30:0], 1'b0} : 32'd0;
+
     always @(posedge clk) begin
         if (reset | abort) begin
             multiplying <= 1'b0;
@@ -64,11 +72,10 @@ module afg_share #(
             multiplying <= 1'b1;
             threshold_ready <= 1'b0;
         end else if (multiplying) begin
-            if (multiplier[0])
-                product <= product + multiplicand;
-            multiplicand <= {multiplicand[30:0], 1'b0};
-            multiplier <= {1'b0, multiplier[7:1]};
-            if (multiplier[7:1] == 7'd0) begin
+            product <= product + partial_low + partial_high;
+            multiplicand <= {multiplicand[29:0], 2'b00};
+            multiplier <= {2'b00, multiplier[7:2]};
+            if (multiplier[7:2] == 6'd0) begin
                 multiplying <= 1'b0;
                 rounding <= 1'b1;
             end
@@ -79,29 +86,95 @@ module afg_share #(
         end
     end
 
-    // Compare every candidate. No merged count reaches 2^19, so a threshold
+    // Compare every candidate in every cycle. The counts that the merge writes
+    // in this cycle are taken from its write stage, so the result is exact one
+    // cycle after the last write. No merged count reaches 2^19, so a threshold
     // at or above that passes nothing and the compare needs only 19 bits.
+    function at_least;
+        input [18:0] count;
+        input [18:0] bound;
+        reg   [4:0]  above;
+        reg   [4:1]  equal;
+        begin
+            above[4] = count[18:16] > bound[18:16];
+            equal[4] = count[18:16] == bound[18:16];
+            above[3] = count[15:12] > bound[15:12];
+            equal[3] = count[15:12] == bound[15:12];
+            above[2] = count[11:8] > bound[11:8];
+            equal[2] = count[11:8] == bound[11:8];
+            above[1] = count[7:4] > bound[7:4];
+            equal[1] = count[7:4] == bound[7:4];
+            above[0] = count[3:0] >= bound[3:0];
+            at_least = above[4] | (equal[4] & above[3]) | (equal[4] & equal[3] & above[2]) |
+                       (equal[4] & equal[3] & equal[2] & above[1]) |
+                       (equal[4] & equal[3] & equal[2] & equal[1] & above[0]);
+        end
+    endfunction
+
     wire              reachable = (threshold[23:19] == 5'd0);
+    wire              pass_a = at_least(write_sum_a, threshold[18:0]);
+    wire              pass_b = at_least(write_sum_b, threshold[18:0]);
+    reg [1:0]         state;
     reg [ENTRIES-1:0] passed;
+    reg               settled;
     integer c;
 
-    always @(*) begin
-        for (c = 0; c < ENTRIES; c = c + 1)
-            passed[c] = list_valid[c] & (list_count[19*c +: 19] >= threshold[18:0]);
-    end
+    // While the records of a field leave, passed keeps the candidates that
+    // are still to be reported.
+    wire [ENTRIES-1:0] compared;
+    wire [ENTRIES-1:0] search;
+    wire [ENTRIES-1:0] next_pick;
+    wire               load_list;
+    wire               load_signature;
 
-    // Lowest reported candidate first
-    reg [ENTRIES-1:0] report;
-    reg               earlier;
-    integer e;
-
-    always @(*) begin
-        earlier = 1'b0;
-        for (e = 0; e < ENTRIES; e = e + 1) begin
-            pick[e] = report[e] & ~earlier;
-            earlier = earlier | report[e];
+    always @(posedge clk) begin
+        for (c = 0; c < ENTRIES; c = c + 1) begin
+            if (load_list | load_signature)
+                passed[c] <= search[c] & ~next_pick[c];
+            else if (state == EMIT)
+                passed[c] <= passed[c];
+            else if (write_a[c])
+                passed[c] <= pass_a;
+            else if (write_b[c])
+                passed[c] <= pass_b;
+            else
+                passed[c] <= list_valid[c] & at_least(list_count[19*c +: 19], threshold[18:0]);
         end
     end
+
+    // The compare sees a new threshold one cycle after it is ready.
+    always @(posedge clk) begin
+        if (reset | abort | total_ready)
+            settled <= 1'b0;
+        else
+            settled <= threshold_ready;
+    end
+
+    // Lowest set bit, in groups of eight so that the search stays shallow
+    localparam GROUPS = (ENTRIES + 7) / 8;
+
+    function [ENTRIES-1:0] first_set;
+        input [ENTRIES-1:0] bits;
+        reg   [8*GROUPS-1:0] padded;
+        reg                  below;
+        reg                  seen;
+        integer g;
+        integer b;
+        begin
+            padded = {{(8*GROUPS-ENTRIES){1'b0}}, bits};
+            first_set = {ENTRIES{1'b0}};
+            below = 1'b0;
+            for (g = 0; g < GROUPS; g = g + 1) begin
+                seen = 1'b0;
+                for (b = 0; b < 8; b = b + 1) begin
+                    if (8 * g + b < ENTRIES)
+                        first_set[8*g+b] = padded[8*g+b] & ~seen & ~below;
+                    seen = seen | padded[8*g+b];
+                end
+                below = below | seen;
+            end
+        end
+    endfunction
 
     // Record register and FIFO write
     reg        record_valid;
@@ -116,44 +189,55 @@ module afg_share #(
 
     assign fifo_write = write_now;
 
-    reg [1:0] state;
+    // The next pick is found one cycle ahead, so the search never shares a
+    // cycle with the read-out or with the merge's update path, which reads
+    // through the same mux.
+    reg picked;
 
-    wire load_signature = (state == EMIT) & (|report) & record_free;
+    assign compared = (disabled | ~reachable) ? {ENTRIES{1'b0}} : passed;
+    assign load_list = (state == WAIT) & settled;
+    assign search = load_list ? compared : passed;
+    assign next_pick = first_set(search);
+    assign load_signature = (state == EMIT) & picked & record_free;
+
+    wire more = |passed;
+
+    // A field with nothing to report finishes as its list is loaded.
     wire load_status = (state == STATUS) & record_free;
-    wire finished = (state == EMIT) & ~|report & record_free;
-    wire [ENTRIES-1:0] compared = (disabled | ~reachable) ? {ENTRIES{1'b0}} : passed;
+    wire finished = (((state == EMIT) & ~picked) | (load_list & ~|compared)) & record_free;
 
     assign test_done = finished;
 
     always @(posedge clk) begin
         if (reset | abort) begin
             state <= IDLE;
-            report <= {ENTRIES{1'b0}};
+            pick <= {ENTRIES{1'b0}};
+            picked <= 1'b0;
             record_valid <= 1'b0;
         end else begin
             case (state)
                 IDLE:
-                    if (test_start & threshold_ready) begin
-                        state <= EMIT;
-                        report <= compared;
-                    end else if (test_start)
+                    if (test_start)
                         state <= WAIT;
                     else if (status_start)
                         state <= STATUS;
                 WAIT:
-                    if (threshold_ready) begin
+                    if (finished)
+                        state <= IDLE;
+                    else if (settled)
                         state <= EMIT;
-                        report <= compared;
-                    end
                 EMIT:
                     if (finished)
                         state <= IDLE;
-                    else if (load_signature)
-                        report <= report & ~pick;
                 default:
                     if (load_status)
                         state <= EMIT;
             endcase
+
+            if (load_list | load_signature) begin
+                pick <= next_pick;
+                picked <= load_list ? |compared : more;
+            end
 
             if (load_signature | load_status)
                 record_valid <= 1'b1;

@@ -643,6 +643,10 @@ module afg_top (
     wire                 test_done;
     wire [ENTRIES-1:0]   list_valid;
     wire [19*ENTRIES-1:0] list_count;
+    wire [ENTRIES-1:0]   write_a;
+    wire [ENTRIES-1:0]   write_b;
+    wire [18:0]          write_sum_a;
+    wire [18:0]          write_sum_b;
     wire [ENTRIES-1:0]   pick;
     wire [15:0]          pick_value;
     wire [18:0]          pick_count;
@@ -676,6 +680,10 @@ module afg_top (
         .test_done(test_done),
         .list_valid(list_valid),
         .list_count(list_count),
+        .write_a(write_a),
+        .write_b(write_b),
+        .write_sum_a(write_sum_a),
+        .write_sum_b(write_sum_b),
         .pick(pick),
         .pick_value(pick_value),
         .pick_count(pick_count)
@@ -702,6 +710,10 @@ module afg_top (
         .test_done(test_done),
         .list_valid(list_valid),
         .list_count(list_count),
+        .write_a(write_a),
+        .write_b(write_b),
+        .write_sum_a(write_sum_a),
+        .write_sum_b(write_sum_b),
         .pick(pick),
         .pick_value(pick_value),
         .pick_count(pick_count),
