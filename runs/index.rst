@@ -19,14 +19,16 @@ P5     afg_port    50e1b08      placement       +23.8       0         +5.9 (1)  
 T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
                    commit
 T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
+T3     afg_top     e8191f7 (3)  placement       -37.7       -0.14     --        --        --     32,368 / 77.2% (2)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
 (1) Hold with ideal clocks, before any hold repair.
 (2) The partitions count as macros in the top's utilization.
+(3) The RTL of e8191f7 but for the clock-crossing FIFO's write, which that commit rewrote with the same function.
 
 Records:
 
 - ``port_first_placement.rst``: P1, P2 and P3, the macro read paths and the ABC target.
 - ``topk_depth.rst``: P3, P4 and P5, the choice of ``TOPK_DEPTH``.
-- ``top_first_placement.rst``: T1 and T2, the merge path, ``port_rst`` and the top's grid.
+- ``top_first_placement.rst``: T1 to T3, the merge path, ``port_rst`` and the top's grid.
 - ``bench_reset_budget.rst``: the host reset test that used up the signature wait budget.

@@ -1,5 +1,5 @@
-Top level first placements (T1, T2)
-===================================
+Top level first placements (T1 to T3)
+=====================================
 
 T1 placed the top with the depth-8 partition's views (one corner a session, without the clock port's driving
 cell), and T2 with the depth-7 partition of P5. The die is 1,110.24 x 273.78 um (4.06:1) at depth 7, with the
@@ -42,3 +42,30 @@ not been run.
 The top's shift-mode flow check reports 544 unconstrained endpoints: with ``test_mode`` at 1 on the clock gates'
 test pins, the timer passes no clock through the gates, so the registers fed by partition outputs are
 unclocked in that session. Not fixed yet.
+
+T3 placed the restructured merge and share test (commit e8191f7): the next reported candidate is found a cycle
+ahead and registered, each candidate's pass bit is a register, and the merge's match, read/sum and count
+write-back are three stages. The eight per-partition copies of the clock enable, ``port_rst`` and the clamp
+enable are kit flops instantiated in the RTL, because ``keep`` on a register is lost when read_slang reads the
+RTL, and Yosys had merged the eight copies into one flop that drove the whole die.
+
+========================  ==========  ==========
+afg_top                   T2          T3
+========================  ==========  ==========
+synthesis cells           30,092      31,346
+placed cells              32,379      32,368
+WNS (ps)                  -204.5      -37.7
+TNS (ns)                  -129.7      -0.14
+========================  ==========  ==========
+
+The worst paths left are the merge's second lane sum (``match_b`` to ``write_sum_b``, -37.7 ps) and one threshold
+compare (-15.8 ps). Two placements of near variants of this RTL gave -66.8 and -91.8 ps, with the 32-bit
+saturating counters and the wire from port 7's slice to the merge on top, so the margin is not stable. The cell
+count stays about twice the planned 16,000: the merge is about 16,400 cells on its own (56 entries of 36 bits,
+112 16-bit match comparators and three read muxes).
+
+.. image:: afg_top_place.png
+   :width: 900
+
+Placed top of T3: the eight partitions along the south edge, the top logic in the north strip at the centre, and
+the channel between ports 3 and 4 carrying the host streams.

@@ -22,12 +22,13 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
 
-# cell outlines and macros, then the upper metals thinly
+# cell outlines and macros, and the grid's M5 and M6 straps
 layout = view.cellview(0).layout()
-keep = {"M5", "M6", "M7", "M8", "M9"}
+keep = {"M5", "M6"}
 for layer in view.each_layer():
     name = layer.source_name if hasattr(layer, "source_name") else layer.source
     layer.visible = any(name.startswith(k) for k in keep) or "OUTLINE" in name.upper() or name.startswith("PR")
-box = view.box()
+box = view.cellview(0).cell.dbbox()
+view.zoom_box(box)
 height = int(width * box.height() / box.width())
 view.save_image(out, width, max(height, 1))
