@@ -66,7 +66,8 @@
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=reset_cdc +seed=3",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=topk"
     ]
   },
   "spec": "doc/spec.rst",

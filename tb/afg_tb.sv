@@ -834,8 +834,10 @@ module afg_tb;
         cut_happened[e] = 1'b1;
         return;
       end
-      if (slot_records.size() == 0 || limit == 0)
-        fail($sformatf("epoch %0d slot %0d: split at the epoch end cannot be determined", e, s));
+      if (limit == 0)
+        fail($sformatf("epoch %0d slot %0d: split at the epoch end cannot be determined (no length limit)", e, s));
+      if (slot_records.size() == 0)
+        fail($sformatf("epoch %0d slot %0d: split at the epoch end cannot be determined (no records)", e, s));
       total = slot_records[0][63:32];
       for (int p = 0; p < n_ports; p++) begin
         if (kmin[p] == kmax[p])
@@ -933,13 +935,25 @@ module afg_tb;
       fail($sformatf("status record of epoch %0d missing", e));
   endfunction
 
-  function automatic void check_status(input record_t r, input int now);
+  // fields that do not depend on the slots' records
+  function automatic void check_status_header(input record_t r);
     int e;
     e = cur_e;
     if (r[103:96] != 8'h0)
       fail($sformatf("status record of epoch %0d: bits 39:32 not zero", e));
     if (len_run.exists(e) && int'(r[95:64]) != len_run[e])
       fail($sformatf("status record of epoch %0d: EPOCH_LEN %0d, expected %0d", e, r[95:64], len_run[e]));
+    if (malformed_loose) begin
+      if (int'(r[31:0]) > malformed_shadow)
+        fail($sformatf("status record of epoch %0d: %0d malformed, at most %0d sent", e, r[31:0],
+                       malformed_shadow));
+    end else if (int'(r[31:0]) != malformed_shadow)
+      fail($sformatf("status record of epoch %0d: %0d malformed, expected %0d", e, r[31:0], malformed_shadow));
+  endfunction
+
+  function automatic void check_status(input record_t r, input int now);
+    int e;
+    e = cur_e;
     if (loose.exists(e) || loose_pending) begin
       loose_pending = 1'b0;
       if (longint'(r[63:32]) > miss_total || longint'(r[63:32]) < drops_seen)
@@ -949,12 +963,6 @@ module afg_tb;
     end else if (longint'(r[63:32]) != miss_total)
       fail($sformatf("status record of epoch %0d: %0d dropped, expected %0d", e, r[63:32], miss_total));
     drops_seen = r[63:32];
-    if (malformed_loose) begin
-      if (int'(r[31:0]) > malformed_shadow)
-        fail($sformatf("status record of epoch %0d: %0d malformed, at most %0d sent", e, r[31:0],
-                       malformed_shadow));
-    end else if (int'(r[31:0]) != malformed_shadow)
-      fail($sformatf("status record of epoch %0d: %0d malformed, expected %0d", e, r[31:0], malformed_shadow));
     if (check_status_gap && status_time.exists(e - 1) && len_run.exists(e - 1) && !cut_ok.exists(e - 1)) begin
       int gap;
       gap = now - status_time[e - 1];
@@ -995,6 +1003,7 @@ module afg_tb;
     end
 
     if (r[127:120] == 8'h53) begin
+      check_status_header(r);
       if (cur_s >= 0)
         finalize_slot(cur_e, cur_s, cur_first_t);
       finalize_rest(cur_e, now);
@@ -1697,6 +1706,158 @@ module afg_tb;
     expect_consumed();
   endtask
 
+  // top-k cases: the field under test takes a value in the given bin, the other fields stay constant
+  function automatic logic [15:0] case_value(input int field, input int bin, input int variant);
+    if (field != 0)
+      return 16'(bin + (variant << 5) + (variant << 10));
+    if (bin == 0)
+      return 16'(8 * variant);
+    if (bin == 31)
+      return 16'(1024 + 8 * variant);
+    return 16'(64 + 32 * (bin - 1) + 8 * variant);
+  endfunction
+
+  task automatic case_desc(input int port, input int slot, input int field, input int bin, input int variant);
+    logic [15:0] v;
+    logic [15:0] ttl_flags;
+    v = case_value(field, bin, variant);
+    ttl_flags = field == 3 ? v : 16'h4010;
+    send(port, make_desc(field == 0 ? v : 40, field == 1 ? v : 9999, field == 2 ? v : 9999, ttl_flags[15:8],
+                         ttl_flags[7:0], slot, 1'b1, 1'b1));
+  endtask
+
+  // a full table, entry i from bin entry_bins[i] with count counts[i]
+  task automatic case_table(input int port, input int slot, input int field, input int entry_bins [DEPTH],
+                            input int counts [DEPTH]);
+    for (int i = 0; i < DEPTH; i++)
+      case_desc(port, slot, field, entry_bins[i], 0);
+    for (int i = 0; i < DEPTH; i++)
+      for (int c = 1; c < counts[i]; c++)
+        case_desc(port, slot, field, entry_bins[i], 0);
+  endtask
+
+  function automatic int other_entry(input int a, input int b);
+    for (int i = 0; i < DEPTH; i++)
+      if (i != a && i != b)
+        return i;
+    return 0;
+  endfunction
+
+  // Rule 3 cases for one field, one slot each. The misses land in the bin of a larger entry, so b exceeds
+  // every count unless a case says otherwise.
+  task automatic topk_cases(input int port, input int field);
+    int slot;
+    int entry_bins [DEPTH];
+    int counts [DEPTH];
+    int pairs [5][2];
+    slot = 0;
+    for (int i = 0; i < DEPTH; i++)
+      entry_bins[i] = 1 + i;
+
+    // single minimum at each entry
+    for (int k = 0; k < DEPTH; k++) begin
+      for (int i = 0; i < DEPTH; i++)
+        counts[i] = i == k ? 1 : 2;
+      case_table(port, slot, field, entry_bins, counts);
+      case_desc(port, slot, field, entry_bins[(k + 1) % DEPTH], 1);
+      slot++;
+    end
+
+    // two minima: the lower-numbered one is replaced
+    for (int n = 0; n < DEPTH; n++)
+      for (int m = n + 1; m < DEPTH; m++) begin
+        for (int i = 0; i < DEPTH; i++)
+          counts[i] = i == n || i == m ? 1 : 2;
+        case_table(port, slot, field, entry_bins, counts);
+        case_desc(port, slot, field, entry_bins[other_entry(n, m)], 1);
+        slot++;
+      end
+
+    // the minimum after a count that is smaller than every earlier one
+    for (int m = 0; m < DEPTH; m++)
+      for (int n = m + 1; n < DEPTH; n++) begin
+        for (int i = 0; i < DEPTH; i++)
+          counts[i] = i == n ? 1 : i == m ? 2 : 3;
+        case_table(port, slot, field, entry_bins, counts);
+        case_desc(port, slot, field, entry_bins[other_entry(m, n)], 1);
+        slot++;
+      end
+
+    // b equal to the minimum leaves the table, b one above it replaces
+    for (int i = 0; i < DEPTH; i++)
+      counts[i] = 1;
+    case_table(port, slot, field, entry_bins, counts);
+    case_desc(port, slot, field, 20, 1);
+    case_desc(port, slot, field, entry_bins[0], 1);
+    slot++;
+    for (int i = 0; i < DEPTH; i++)
+      counts[i] = 2;
+    case_table(port, slot, field, entry_bins, counts);
+    for (int v = 1; v <= 3; v++)
+      case_desc(port, slot, field, 20, v);
+    slot++;
+
+    // successive misses move the minimum along the ties
+    for (int i = 0; i < DEPTH; i++)
+      counts[i] = i % 2 == 0 ? 3 : 2;
+    case_table(port, slot, field, entry_bins, counts);
+    for (int v = 1; v <= 3; v++)
+      case_desc(port, slot, field, entry_bins[0], v);
+    case_desc(port, slot, field, entry_bins[2], 1);
+    slot++;
+
+    if (field != 0)
+      return;
+
+    // Length entry_bins that differ in one bit of the bin number. The miss finds its own bin empty, so it must
+    // not enter, while the other bin of the pair holds five.
+    pairs = '{'{9, 1}, '{25, 17}, '{31, 23}, '{25, 9}, '{31, 15}};
+    for (int k = 0; k < 5; k++)
+      for (int side = 0; side < 2; side++) begin
+        entry_bins[0] = pairs[k][side];
+        for (int i = 0; i < DEPTH; i++)
+          counts[i] = i == 0 ? 5 : 1;
+        case_table(port, slot, field, entry_bins, counts);
+        case_desc(port, slot, field, pairs[k][1 - side], 1);
+        slot++;
+      end
+
+    // more than 2,048 in entry_bins 4 to 7, the upper half of the first length word
+    for (int i = 0; i < 550; i++)
+      for (int b = 4; b < 8; b++)
+        case_desc(port, 63, 0, b, 0);
+  endtask
+
+  task automatic test_topk();
+    int length;
+    watchdog_cycles = 230000;
+    length = 24000;
+    start_run(length);
+
+    // Every slot but none through profile 0, which keeps its zero limits. At the slots' small totals a limit
+    // that is not 1/256 hides the entries of count 1.
+    for (int profile = 1; profile < 16; profile++)
+      set_limits(profile, 1, 1, 1, 1);
+    for (int s = 0; s < n_slots; s++)
+      cfg_write(2, s, 1 + s % 15);
+    cfg_flush();
+    power_up();
+
+    // Every engine of every port in turn, one epoch each. Four ports at a time keep each slot and field to
+    // one full table, so that no field waits for the signature FIFO.
+    for (int r = 0; r < 8; r++) begin
+      if (r > 0)
+        wait_status(r - 1, 40000);
+      for (int p = 4 * (r / 4); p < 4 * (r / 4) + 4; p++)
+        topk_cases(p, (p + r) % 4);
+      traffic_drain();
+      if (cyc > ack_rise + (r + 1) * length - 2 * END_MARGIN)
+        fail($sformatf("topk: traffic did not fit epoch %0d", r));
+    end
+    wait_status(7, 40000);
+    expect_consumed();
+  endtask
+
   task automatic test_mbist();
     int limit;
     watchdog_cycles = 70000;
@@ -1751,6 +1912,7 @@ module afg_tb;
       "reset": test_reset();
       "reset_cdc": test_reset_cdc();
       "mbist": test_mbist();
+      "topk": test_topk();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge host_clk);
