@@ -1,6 +1,18 @@
 include = "signoff/afg_port.limits.toml"
 design = "designs/afg_port.json"
 
+[files]
+synth = "build/afg_port/synth.v"
+odb = "build/afg_port/final.odb"
+gds = "build/afg_port/afg_port.gds"
+
+# The flow swaps every register for a scan flop and stitches four chains after placement.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after placement, and scan_out is tied low in the RTL"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]

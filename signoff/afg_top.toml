@@ -1,12 +1,19 @@
 include = "signoff/afg_top.limits.toml"
 design = "designs/afg_top.json"
 
+# The top's own chains are stitched after placement, like the partition's; scan_out[35:32] is tied low in the RTL.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after placement at both levels"
+
 # port partition, hardened once and placed eight times
 [[macro]]
 name = "afg_port"
 lef = "build/afg_port/afg_port.lef"
 gds = "build/afg_port/afg_port.gds"
-lib = { slow = "build/afg_port/afg_port_slow.lib", typical = "build/afg_port/afg_port_typical.lib", fast = "build/afg_port/afg_port_fast.lib" }
+lib = { slow = "build/afg_port/afg_port_SS.lib", typical = "build/afg_port/afg_port_TT.lib", fast = "build/afg_port/afg_port_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -4,7 +4,7 @@ set corner $::env(CORNER)
 
 read_kit_lefs
 read_kit_liberty $corner
-read_db [stage_file afg_port place]
+read_db [stage_file afg_port final]
 
 # write_timing_model adds the clock port's driving cell to every arc, so the views are written without it.
 rename set_driving_cell kit_set_driving_cell
@@ -17,10 +17,9 @@ proc set_driving_cell {args} {
     }
     kit_set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
+set ::clock_tree_built 1
+read_spef build/afg_port/final.spef
 read_sdc $main_sdc
-
-set_kit_rc
-estimate_parasitics -placement
 write_timing_model -library_name afg_port_$corner -cell_name afg_port build/afg_port/afg_port_$corner.lib
 
 if {$corner eq "SS"} {

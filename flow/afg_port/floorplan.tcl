@@ -63,26 +63,29 @@ set hist_height 84.0
 set hist_width 16.72
 set topk_height 46.8
 set topk_width 33.25
+# Stacked macros stand two rows apart. Abutted, the wire into the pin at a macro's corner broke M4 spacing to
+# the obstruction of the macro next to it.
+set macro_gap 0.54
 
-set side_bottom [expr {$margin + [snap [expr {($core_height - 2 * $hist_height) / 2}] $row_height]}]
-set centre_bottom [expr {$margin + [snap [expr {($core_height - 4 * $topk_height) / 2}] $row_height]}]
+set side_bottom [expr {$margin + [snap [expr {($core_height - 2 * $hist_height - $macro_gap) / 2}] $row_height]}]
+set centre_bottom [expr {$margin + [snap [expr {($core_height - 4 * $topk_height - 3 * $macro_gap) / 2}] $row_height]}]
 set centre_left [snap [expr {($core_width - $topk_width) / 2}] $site_width]
 set east_left [expr {$core_width - $hist_width}]
 
 place_macro -macro_name [engine_macro u_engine_length u_hist_ram] \
     -location [list 0 $side_bottom] -orientation MY
 place_macro -macro_name [engine_macro u_engine_srcport u_hist_ram] \
-    -location [list 0 [expr {$side_bottom + $hist_height}]] -orientation MY
+    -location [list 0 [expr {$side_bottom + $hist_height + $macro_gap}]] -orientation MY
 place_macro -macro_name [engine_macro u_engine_dstport u_hist_ram] \
     -location [list $east_left $side_bottom] -orientation R0
 place_macro -macro_name [engine_macro u_engine_ttl u_hist_ram] \
-    -location [list $east_left [expr {$side_bottom + $hist_height}]] -orientation R0
+    -location [list $east_left [expr {$side_bottom + $hist_height + $macro_gap}]] -orientation R0
 
 set position $centre_bottom
 foreach {engine orientation} {u_engine_length R0 u_engine_dstport MY u_engine_srcport R0 u_engine_ttl MY} {
     place_macro -macro_name [engine_macro $engine u_topk_ram] -location [list $centre_left $position] \
         -orientation $orientation
-    set position [expr {$position + $topk_height}]
+    set position [expr {$position + $topk_height + $macro_gap}]
 }
 
 foreach inst [$block getInsts] {

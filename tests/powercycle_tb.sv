@@ -1,0 +1,270 @@
+// Power cycle of the partitions with their outputs and state unknown while off
+`timescale 1ns/1ps
+
+module powercycle_tb;
+
+  `include "always_on_count.svh"
+
+  // A broken clamp is modelled by forcing its enable high while the partitions are off.
+  bit break_clamps = 0;
+  int off_cycles = 200;
+  int limit_cycles = 60000;
+
+  logic core_clk = 1'b0;
+  logic host_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic host_rst_n = 1'b1;
+
+  logic [7:0]   desc_valid = '0;
+  logic [575:0] desc_data = '0;
+  logic         cfg_tvalid = 1'b0;
+  logic         cfg_tready;
+  logic [63:0]  cfg_tdata = '0;
+  logic [7:0]   cfg_tkeep = 8'hFF;
+  logic         cfg_tlast = 1'b1;
+  logic         sig_tvalid;
+  logic         sig_tready = 1'b1;
+  logic [63:0]  sig_tdata;
+  logic [7:0]   sig_tkeep;
+  logic         sig_tlast;
+  logic         pwr_req = 1'b1;
+  logic         pwr_ack;
+  logic [35:0]  scan_out;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  afg_top dut (
+    .core_clk    (core_clk),
+    .host_clk    (host_clk),
+    .core_rst_n  (core_rst_n),
+    .host_rst_n  (host_rst_n),
+    .desc0_valid (desc_valid[0]), .desc0_data (desc_data[72*0 +: 72]),
+    .desc1_valid (desc_valid[1]), .desc1_data (desc_data[72*1 +: 72]),
+    .desc2_valid (desc_valid[2]), .desc2_data (desc_data[72*2 +: 72]),
+    .desc3_valid (desc_valid[3]), .desc3_data (desc_data[72*3 +: 72]),
+    .desc4_valid (desc_valid[4]), .desc4_data (desc_data[72*4 +: 72]),
+    .desc5_valid (desc_valid[5]), .desc5_data (desc_data[72*5 +: 72]),
+    .desc6_valid (desc_valid[6]), .desc6_data (desc_data[72*6 +: 72]),
+    .desc7_valid (desc_valid[7]), .desc7_data (desc_data[72*7 +: 72]),
+    .cfg_tvalid  (cfg_tvalid),
+    .cfg_tready  (cfg_tready),
+    .cfg_tdata   (cfg_tdata),
+    .cfg_tkeep   (cfg_tkeep),
+    .cfg_tlast   (cfg_tlast),
+    .sig_tvalid  (sig_tvalid),
+    .sig_tready  (sig_tready),
+    .sig_tdata   (sig_tdata),
+    .sig_tkeep   (sig_tkeep),
+    .sig_tlast   (sig_tlast),
+    .pwr_req     (pwr_req),
+    .pwr_ack     (pwr_ack),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (36'd0),
+    .scan_out    (scan_out),
+    .mbist_start (1'b0),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail)
+  );
+
+  always #0.4 core_clk = ~core_clk;
+  initial begin
+    #0.37;
+    forever #1.0 host_clk = ~host_clk;
+  end
+
+  // checks
+  int errors = 0;
+  int cycle = 0;
+  int records = 0;
+  bit status_seen = 0;
+  string phase = "reset";
+
+  // each distinct failure is printed once, at its first cycle
+  string reported [$];
+
+  function automatic void fail(string message);
+    errors++;
+    for (int index = 0; index < reported.size(); index++)
+      if (reported[index] == message)
+        return;
+    reported.push_back(message);
+    $display("POWERCYCLE FAIL: %s at core cycle %0d (%s)", message, cycle, phase);
+  endfunction
+
+  always @(posedge core_clk) cycle++;
+
+  // top outputs, throughout
+  logic checking = 1'b0;
+
+  always @(negedge core_clk) if (checking) begin
+    if ($isunknown(pwr_ack)) fail("pwr_ack unknown");
+    if ($isunknown(mbist_done)) fail("mbist_done unknown");
+    if ($isunknown(mbist_fail)) fail("mbist_fail unknown");
+    if ($isunknown(scan_out)) fail("scan_out unknown");
+  end
+
+  always @(negedge host_clk) if (checking) begin
+    if ($isunknown(cfg_tready)) fail("cfg_tready unknown");
+    if ($isunknown(sig_tvalid)) fail("sig_tvalid unknown");
+    if ($isunknown(sig_tlast)) fail("sig_tlast unknown");
+    if (sig_tvalid === 1'b1 && ($isunknown(sig_tdata) || $isunknown(sig_tkeep)))
+      fail("sig_tdata or sig_tkeep unknown");
+  end
+
+  // always-on registers: one known before the power-down must stay known
+  bit known [ALWAYS_ON];
+  bit unknown_now [ALWAYS_ON];
+  bit taking = 1'b0;
+  int never_known = 0;
+
+  bit listing = 1'b0;
+
+  function automatic void note(int index, string name, bit unknown);
+    if (listing) begin
+      if (unknown)
+        $display("note: %s still unknown at the end", name);
+    end else if (taking)
+      known[index] = !unknown;
+    else if (known[index] && unknown)
+      fail({"always-on register ", name, " unknown"});
+  endfunction
+
+  task automatic sample_registers(bit take);
+    taking = take;
+    `include "always_on.svh"
+  endtask
+
+  // partition contents lost
+  task automatic lose_partitions;
+    `include "partition_deposit.svh"
+  endtask
+
+  always @(posedge host_clk)
+    if (sig_tvalid === 1'b1 && sig_tready) begin
+      if (sig_tlast === 1'b1)
+        records++;
+      else if (sig_tdata[63:56] == 8'h53 && phase == "second epoch")
+        status_seen = 1'b1;
+    end
+
+  // configuration: shortest epoch, and a low limit on every field of profile 0
+  task automatic send(logic [63:0] beat);
+    @(posedge host_clk);
+    cfg_tdata <= beat;
+    cfg_tvalid <= 1'b1;
+    do @(posedge host_clk); while (cfg_tready !== 1'b1);
+    cfg_tvalid <= 1'b0;
+  endtask
+
+  // descriptors on every port, one in three cycles, few values so the tables fill
+  int count = 0;
+
+  initial begin
+    wait (pwr_ack === 1'b1);
+    forever begin
+      @(posedge core_clk);
+      desc_valid <= '0;
+      if (count % 3 == 0)
+        for (int port = 0; port < 8; port++) begin
+          desc_valid[port] <= 1'b1;
+          desc_data[72*port +: 72] <= {2'b11, 6'($urandom_range(3)), 8'h12, 8'($urandom_range(70, 60)),
+                                       16'($urandom_range(90, 80)), 16'($urandom_range(1030, 1024)),
+                                       16'($urandom_range(1500, 60))};
+        end
+      count++;
+    end
+  end
+
+  // sequence
+  initial begin
+    break_clamps = $test$plusargs("break_clamps");
+    void'($value$plusargs("off_cycles=%d", off_cycles));
+    void'($value$plusargs("limit_cycles=%d", limit_cycles));
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    #16;
+    core_rst_n = 1'b1;
+    host_rst_n = 1'b1;
+    #1 checking = 1'b1;
+
+    phase = "first power-up";
+    wait (pwr_ack === 1'b1);
+    $display("pwr_ack high at core cycle %0d", cycle);
+    send({8'h03, 8'd0, 16'd0, 32'd16384});
+    for (int field = 0; field < 4; field++)
+      send({8'h01, 6'd0, field[1:0], 16'd0, 32'd32});
+    repeat (1500) @(posedge core_clk);
+
+    phase = "power-down";
+    sample_registers(1);
+    for (int index = 0; index < ALWAYS_ON; index++)
+      never_known += !known[index];
+    pwr_req = 1'b0;
+    wait (pwr_ack === 1'b0);
+    $display("pwr_ack low at core cycle %0d", cycle);
+
+    // supply off: every partition register, memory and output unknown
+    phase = "off";
+    lose_partitions();
+    force dut.port_out = 'x;
+    if (break_clamps)
+      force dut.iso_n = 8'hFF;
+    repeat (off_cycles / 2) @(posedge core_clk);
+    sample_registers(0);
+    repeat (off_cycles - off_cycles / 2) @(posedge core_clk);
+    sample_registers(0);
+
+    // A leak while off needs no second epoch to show.
+    if (errors)
+      finish_run();
+
+    // supply good before pwr_req rises, so the partition's own logic drives its outputs again
+    phase = "power-up";
+    release dut.port_out;
+    if (break_clamps)
+      release dut.iso_n;
+    pwr_req = 1'b1;
+    fork
+      wait (pwr_ack === 1'b1);
+      begin
+        repeat (limit_cycles) @(posedge core_clk);
+        fail("pwr_ack did not rise again");
+      end
+    join_any
+    disable fork;
+    $display("pwr_ack high again at core cycle %0d", cycle);
+    sample_registers(0);
+
+    phase = "second epoch";
+    fork
+      wait (status_seen);
+      forever begin
+        repeat (2048) @(posedge core_clk);
+        sample_registers(0);
+      end
+      begin
+        repeat (limit_cycles) @(posedge core_clk);
+        fail("no status record in the epoch after power-up");
+      end
+    join_any
+    disable fork;
+    repeat (100) @(posedge core_clk);
+    sample_registers(0);
+    listing = 1'b1;
+    sample_registers(0);
+
+    finish_run();
+  end
+
+  task automatic finish_run;
+    $display("%0d always-on registers, %0d never known before the power-down", ALWAYS_ON, never_known);
+    $display("%0d records on sig_t*, run ended at core cycle %0d", records, cycle);
+    if (errors == 0)
+      $display("POWERCYCLE PASS");
+    else
+      $display("POWERCYCLE FAIL: %0d failures", errors);
+    $finish;
+  endtask
+
+endmodule
