@@ -1361,6 +1361,57 @@ module afg_tb;
     expect_consumed();
   endtask
 
+  // One slot of share test cases. Field f takes value j for counts[f][j] descriptors and a filler value for the
+  // rest of the total, so each field's limit meets counts just below, at and above limit * total / 256.
+  task automatic share_slot(input int slot, input int total, input int counts [4][6]);
+    int pick [4];
+    int left [4];
+    for (int f = 0; f < 4; f++) begin
+      pick[f] = 0;
+      left[f] = counts[f][0];
+    end
+    for (int i = 0; i < total; i++) begin
+      for (int f = 0; f < 4; f++) begin
+        while (pick[f] < 5 && left[f] == 0) begin
+          pick[f]++;
+          left[f] = pick[f] < 5 ? counts[f][pick[f]] : total;
+        end
+        left[f]--;
+      end
+      send(i % PORTS, make_desc(128 + 64 * pick[0], 20000 + pick[1], 30000 + pick[2], 20 + pick[3], 8'h18, slot,
+                                1'b1, 1'b1));
+    end
+  endtask
+
+  // Every candidate position below a threshold of 4,096 by a count that agrees with it in bits 11 to 8 and
+  // exceeds it in bits 7 to 4. Each port holds seven values per field, one of them large, and the large one
+  // sits at entry 0, 0, 6 and 3 of fields 0 to 3.
+  task automatic share_positions(input int slot);
+    int busy [4] = '{0, 0, 6, 3};
+    int pick [4];
+    int left [4];
+    for (int p = 0; p < PORTS; p++) begin
+      for (int f = 0; f < 4; f++) begin
+        pick[f] = 0;
+        left[f] = -1;
+      end
+      for (int i = 0; i < 514; i++) begin
+        for (int f = 0; f < 4; f++) begin
+          if (left[f] == 0)
+            pick[f]++;
+          if (left[f] <= 0) begin
+            left[f] = 20 + 3 * pick[f] + p;
+            if (pick[f] == busy[f])
+              left[f] = 514 - 6 * (20 + p) - 3 * (21 - busy[f]);
+          end
+          left[f]--;
+        end
+        send(p, make_desc(128 + 64 * pick[0], 21000 + 8 * p + pick[1], 31000 + 8 * p + pick[2], 8 * p + pick[3],
+                          8'h18, slot, 1'b1, 1'b1));
+      end
+    end
+  endtask
+
   task automatic test_merge();
     int salt;
     watchdog_cycles = 60000;
@@ -1382,6 +1433,14 @@ module afg_tb;
     cfg_write(2, 0, 5);
     cfg_write(2, 40, 6);
     cfg_write(2, 41, 6);
+    cfg_write(2, 34, 6);
+    set_limits(7, 16, 255, 128, 64);
+    set_limits(8, 200, 199, 100, 37);
+    set_limits(9, 128, 255, 254, 3);
+    set_limits(10, 255, 255, 250, 128);
+    set_limits(11, 255, 255, 255, 255);
+    for (int s = 50; s < 55; s++)
+      cfg_write(2, s, s - 43);
     cfg_flush();
     power_up();
 
@@ -1420,6 +1479,28 @@ module afg_tb;
         for (int i = 0; i < 2; i++)
           send(p, make_desc(600, 1, 1, 8 * p + v, 8'h12, 33, 1'b1, 1'b1));
     end
+
+    // The next list holds the last value of that full list, and value 0, at even and odd table entries. Neither
+    // may match what the full list left behind.
+    for (int p = 0; p < n_ports; p++) begin
+      if (p % 2 == 1)
+        send(p, make_desc(90, 7, 7, 1, 8'h01, 34, 1'b1, 1'b1));
+      send(p, make_desc(16'h3E12, 16'h3E12, 16'h3E12, 8'h3E, 8'h12, 34, 1'b1, 1'b1));
+      send(p, make_desc(0, 0, 0, 0, 0, 34, 1'b1, 1'b1));
+      if (p % 2 == 0)
+        send(p, make_desc(90, 7, 7, 1, 8'h01, 34, 1'b1, 1'b1));
+    end
+
+    // share test at its boundary, with totals from 512 to 4,112
+    share_slot(50, 4112, '{'{1000, 600, 0, 0, 0, 0}, '{100, 300, 3712, 0, 0, 0}, '{2055, 2056, 1, 0, 0, 0},
+                           '{1027, 1028, 1029, 1028, 0, 0}});
+    share_slot(51, 700, '{'{300, 200, 0, 0, 0, 0}, '{545, 155, 0, 0, 0, 0}, '{273, 274, 153, 0, 0, 0},
+                          '{101, 102, 103, 95, 299, 0}});
+    share_slot(52, 512, '{'{256, 255, 1, 0, 0, 0}, '{510, 2, 0, 0, 0, 0}, '{507, 5, 0, 0, 0, 0},
+                          '{6, 5, 7, 494, 0, 0}});
+    share_slot(53, 2600, '{'{2590, 10, 0, 0, 0, 0}, '{2589, 11, 0, 0, 0, 0}, '{2303, 297, 0, 0, 0, 0},
+                           '{1300, 1299, 1, 0, 0, 0}});
+    share_positions(54);
 
     // fields 1 and 2 need L4, flags need TCP
     for (int i = 0; i < 12; i++) begin
