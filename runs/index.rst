@@ -16,13 +16,14 @@ P3     afg_port    before RTL   placement       +10.7       0         --        
 P4     afg_port    before RTL   placement       -35.3       -0.60     --        --        --     23,562 / 54.3%
                    commit
 P5     afg_port    50e1b08      placement       +23.8       0         +5.9 (1)  --        --     26,009 / 54.3%
+P6     afg_port    9c1c22a      GDS, S1         -17.3       -0.03     -3.7      0         0 (1)  28,011 / 56.4%
 T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
                    commit
 T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
 T3     afg_top     e8191f7 (3)  placement       -37.7       -0.14     --        --        --     32,368 / 77.2% (2)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
-(1) Hold with ideal clocks, before any hold repair.
+(1) P5: hold with ideal clocks, before any hold repair. P6: the router's violations; the sign-off's drc passes.
 (2) The partitions count as macros in the top's utilization.
 (3) The RTL of e8191f7 but for the clock-crossing FIFO's write, which that commit rewrote with the same function.
 
@@ -31,4 +32,18 @@ Records:
 - ``port_first_placement.rst``: P1, P2 and P3, the macro read paths and the ABC target.
 - ``topk_depth.rst``: P3, P4 and P5, the choice of ``TOPK_DEPTH``.
 - ``top_first_placement.rst``: T1 to T3, the merge path, ``port_rst`` and the top's grid.
+- ``port_backend_signoff.rst``: P6 and its first full sign-off S1.
 - ``bench_reset_budget.rst``: the host reset test that used up the signature wait budget.
+
+Function checks (``signoff run ... --only lock,design,bench,mutants``):
+
+=====  ==========  ===========  ==============================  ==============================
+run    level       commit       mutants, all modules (bar 26)   control logic (bar 14)
+=====  ==========  ===========  ==============================  ==============================
+M1     afg_port    c405c4c      24 of 30                        passing
+M1b    afg_port    (4)          29 of 30                        20 of 20
+M2     afg_top     (4)          25 of 30                        passing
+=====  ==========  ===========  ==============================  ==============================
+
+(4) Measured on the working tree just before the bench commit that followed it (the top-k run for M1b, the
+    merge boundary cases for M2), with the RTL of e8191f7 for M2.
