@@ -14,7 +14,6 @@ set block [ord::get_db_block]
 # macros off the tree
 # The tree builder would give the fakerams a tree of their own, clocked well ahead of the registers. Their
 # clock pins are taken off the net here and hung on the register tree afterwards.
-set clock_net [[$block findBTerm core_clk] getNet]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
