@@ -17,6 +17,7 @@ P4     afg_port    before RTL   placement       -35.3       -0.60     --        
                    commit
 P5     afg_port    50e1b08      placement       +23.8       0         +5.9 (1)  --        --     26,009 / 54.3%
 P6     afg_port    9c1c22a      GDS, S1         -17.3       -0.03     -3.7      0         0 (1)  28,011 / 56.4%
+P7     afg_port    ce405c2      GDS, S2         -0.9        -0.001    +6.3      0         0 (1)  28,665 / 56.6%
 T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
                    commit
 T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
@@ -32,7 +33,7 @@ Records:
 - ``port_first_placement.rst``: P1, P2 and P3, the macro read paths and the ABC target.
 - ``topk_depth.rst``: P3, P4 and P5, the choice of ``TOPK_DEPTH``.
 - ``top_first_placement.rst``: T1 to T3, the merge path, ``port_rst`` and the top's grid.
-- ``port_backend_signoff.rst``: P6 and its first full sign-off S1.
+- ``port_backend_signoff.rst``: P6 and P7 and their full sign-offs S1 and S2.
 - ``bench_reset_budget.rst``: the host reset test that used up the signature wait budget.
 
 Function checks (``signoff run ... --only lock,design,bench,mutants``):

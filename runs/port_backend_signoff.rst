@@ -1,5 +1,5 @@
-Partition back end and first sign-off (P6, S1)
-==============================================
+Partition back end and sign-off (P6, S1, P7, S2)
+================================================
 
 P6 took the partition from placement to GDS: scan replacement and four chains stitched by location (1,011,
 1,011, 1,010 and 1,010 flops), the clock tree with each macro clocked from its own BUFx12 one level above its
@@ -45,12 +45,22 @@ clock latency             231 ps
 IR drop (worst rail)      0.76%
 ========================  ==============
 
-The slack misses are small, and a third pass (P7) repairs with 25 ps of setup and 12 ps of hold margin at
-global route (+24.8 ps and +11.6 ps there, 807 more hold buffers). Its detailed route had not finished when
-this record was written, so P7 is not signed off. The slew and port skew misses are on the intake's input
-registers along the south edge, the farthest sinks from the north clock pin. The IR drop is almost twice the
-partition's 0.4% share: the grid has 0.12 um M5 and 0.288 um M6 straps at 5.4 um, and the drop peaks at the
-clock buffers. A denser M5 and M6 grid has not been tried.
+The slew, port skew and hold misses had one cause: a leaf buffer of the tree stood 55 um from its 18 intake
+registers. The setup miss came from the router's parasitics, 23 ps above the global route's estimate. P7 moves
+every leaf buffer to the centre of its registers and repairs at global route with 25 ps of setup and 12 ps of
+hold margin (+24.8 and +11.6 ps there, 807 more hold buffers, 28,665 cells). S2 is the full sign-off of P7
+(recorded in ``signoff.csv``)::
+
+    FAIL  slack   setup/func/SS: -0.000915 ns, u_export.list0[80]_reg/QN to exp_data[16]_reg/D; 1 of 9692 endpoints miss
+    FAIL  ir      drop/VDD: 0.52357 % (at most 0.4), 3.66 mV at u_engine_length_u_hist_ram_u_macro_clkbuf3593
+                  drop/VSS: 0.87757 % (at most 0.4), 6.14 mV at clkbuf_5_29_0_core_clk (81.81, 183.06)
+    figures: setup_slack_ns=-0.000915 hold_slack_ns=0.006308 power_mw=78.697
+
+Hold (+6.3 ps), clock slew and port skew pass in S2, and so do gatesim, mutants, drc, lvs and routing. Its
+remaining failures besides these two were pending rows that S1 needed and S2 no longer does, since removed.
+One export-bus endpoint misses by 0.9 ps, which an ECO stage on the routed database should take; none is
+written yet. The IR drop is up to twice the partition's 0.4% share: the grid has 0.12 um M5 and 0.288 um M6
+straps at 5.4 um, and the drop peaks at clock buffers. A denser M5 and M6 grid has not been tried.
 
 .. image:: afg_port_final.png
    :width: 320

@@ -9,14 +9,15 @@ profiles and sends signatures on an AXI4-Stream. In all the block is about 240,0
 ![Placed top level: eight partitions along the south edge, top logic in the north strip](runs/afg_top_place.png)
 
 The design is **not signed off**. Both levels are placed at full size. The partition is routed to GDS and has had
-one full sign-off run (S1: 24 checks pass, and slack, clocks, IR drop and the record fail). The top level is not
-yet past placement.
+two full sign-off runs. In the latest (S2) every check passes but two: setup misses by 0.9 ps on one endpoint,
+and the static IR drop is 0.52% and 0.88% against the partition's 0.4% share. The top level is not yet past
+placement.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, routed and extracted, partition | 800 ps, hold 0 | setup -17.3 ps, hold -3.7 ps (sign-off) | S1, 9c1c22a |
+| core clock, routed and extracted, partition | setup and hold at SS and FF | setup -0.9 ps, hold +6.3 ps (sign-off) | S2, ce405c2 |
 | core clock at SS, placed, partition | 800 ps | WNS +23.8 ps, TNS 0 | P5, 50e1b08 |
 | core clock at SS, placed, top | 800 ps | WNS -37.7 ps, TNS -0.14 ns | T3, e8191f7 |
 | partition cells (placed) | about 25,000 | 26,009 (`TOPK_DEPTH` 7) | P5, 50e1b08 |
@@ -29,12 +30,14 @@ yet past placement.
 | descriptors per 1,000 cycles, lowest port | at least 476 | 476 | bench `test=workload`, e8191f7 |
 | descriptors lost at line rate | 0 | 0 | bench `test=workload`, e8191f7 |
 | `TOPK_DEPTH` | 6 to 8, planned 8 | 7 | `runs/topk_depth.rst` |
-| static IR, partition share | 0.4% at workload power | 0.67% VDD, 0.76% VSS (sign-off) | S1, 9c1c22a |
+| static IR, partition share | 0.4% at workload power | 0.52% VDD, 0.88% VSS (sign-off) | S2, ce405c2 |
 | static IR, top share | 2.0% at workload power | not run | |
-| partition DRC and LVS | no marker beyond a stock block's | pass (sign-off) | S1, 9c1c22a |
-| partition routing | no violation | 0 | S1, 9c1c22a |
+| partition DRC and LVS | no marker beyond a stock block's | pass (sign-off) | S2, ce405c2 |
+| partition routing | no violation | 0 | S2, ce405c2 |
+| partition clock slew and port skew | 60 ps at TT, 5% or 30 ps | pass (sign-off) | S2, ce405c2 |
+| partition power, workload | | 78.7 mW, macros 56.4 mW (sign-off) | S2, ce405c2 |
 | mutants caught, partition / top | 26 of 30 | 29 / 25 | M1b, M2 |
-| RTL coverage, lines and branches | 90% | pass at both levels (sign-off) | S1 and the top's function run |
+| RTL coverage, lines and branches | 90% | pass at both levels (sign-off) | S2 and the top's function run |
 | clamp check, power-cycle simulation | pass | pass on the top's synthesized netlist and RTL (own checks) | 9c1c22a |
 
 Placed timing is at the SS corner with ideal clocks and parasitics estimated from placement. Figures from the
@@ -55,7 +58,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `signoff run signoff/afg_port.toml` | the partition's full sign-off (then `signoff/afg_top.toml`) |
 
 A stage is redone when the content of its inputs changes, not their dates. `build/` is a link to a folder
-outside the checkout.
+outside the checkout. `make ci` took 12 minutes from a clean clone with an empty HOME on this machine.
 
 ## Layout of the repository
 
@@ -78,14 +81,14 @@ Closed:
 - RTL of both levels at full size, and the bench: twelve runs, all passing.
 - `TOPK_DEPTH` set to 7 from the placed partition counts.
 - Both levels placed within 40 ps of the period at the slow corner.
-- The partition through scan, clock tree, routing and GDS; its sign-off passes bench, coverage, equivalence,
-  structure, crossings, placement, grid, routing, DRC, LVS, power and electrical.
+- The partition through scan, clock tree, routing and GDS; its sign-off passes every check but slack (0.9 ps)
+  and IR drop, among them gate simulation, mutants, coverage, equivalence, crossings, clocks, DRC and LVS.
 - Own checks: four-state reset simulation, power-cycle simulation, clamp check, scan flush through the
   partition's four chains and memory BIST on its netlist, each seen to fail on its bad case.
 
 Open (each with its figure in `signoff/pending`):
-- The partition's sign-off misses: setup -17.3 ps and hold -3.7 ps, clock slew 130 ps at TT against 60 and
-  port skew 46 ps against 40 on the intake's input registers, and IR drop 0.76% against its 0.4% share.
+- The partition's sign-off misses: setup -0.9 ps on one export-bus endpoint (no ECO stage yet), and IR drop
+  0.52% and 0.88% against its 0.4% share (the grid's straps are too thin).
 - The top's mutants: 25 of 30 caught against 26.
 - The top level is twice its planned size (32,368 cells against 16,000), and its placed WNS of -37.7 ps is not
   a stable margin.
