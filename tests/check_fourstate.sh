@@ -20,7 +20,7 @@ for file in INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
     libraries+=(-l "$kit/asap7sc7p5t_$file.v")
 done
 
-iverilog -g2012 -o "$out/sim.vvp" -s fourstate_tb tests/fourstate_tb.sv rtl/afg_*.v tb/macros/*.v \
+iverilog -g2012 -I tests -o "$out/sim.vvp" -s fourstate_tb tests/fourstate_tb.sv rtl/afg_*.v tb/macros/*.v \
     "${libraries[@]}" > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; echo "FOURSTATE FAIL: compile"; exit 1; }
 
 plusargs=()

@@ -26,7 +26,7 @@ for file in INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
     [[ -f $stdcell/asap7sc7p5t_$file.v ]] || { echo "POWERCYCLE FAIL: no kit model $stdcell/asap7sc7p5t_$file.v"; exit 1; }
     libraries+=(-l "$stdcell/asap7sc7p5t_$file.v")
 done
-iverilog -g2012 -I "$out" -o "$out/sim.vvp" -s powercycle_tb tests/powercycle_tb.sv rtl/afg_*.v tb/macros/*.v \
+iverilog -g2012 -I "$out" -I tests -o "$out/sim.vvp" -s powercycle_tb tests/powercycle_tb.sv rtl/afg_*.v tb/macros/*.v \
     "${libraries[@]}" > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; echo "POWERCYCLE FAIL: compile"; exit 1; }
 
 plusargs=()
