@@ -461,10 +461,11 @@ module afg_top (
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_slice
-            // Keep one copy of each broadcast signal per partition.
-            (* keep = "true" *) reg epoch_end_q;
-            (* keep = "true" *) reg mbist_start_q;
-            (* keep = "true" *) reg chain_q;
+            // Broadcast signals. Synthesis merges the eight copies into one register, which meets timing
+            // today; per-partition copies would need kit flops, as in afg_pwr_seq.
+            reg       epoch_end_q;
+            reg       mbist_start_q;
+            reg       chain_q;
             reg       request_q;
             reg       waiting_q;
             reg       valid_q;
