@@ -145,7 +145,9 @@ Epoch length bounds. ``EPOCH_LEN`` is at least 16,384 and at most 125,000 cycles
 and merge at line rate (about 13,000 cycles, an estimate that the workload test measures) and the signature wait
 budget of 2,048 cycles. The upper bound keeps every 16-bit counter from saturating within one slot's window at line
 rate. The window is ``EPOCH_LEN`` plus the difference between the times that two walks take to reach the slot, which
-is under 11,000 cycles, and 136,000 cycles at 20 descriptors per 42 cycles is 64,762 descriptors. Counters still saturate rather than wrap if the bound is broken.
+is under 11,000 cycles, and 136,000 cycles at 20 descriptors per 42 cycles is 64,762 descriptors. The difference
+grows by one cycle for each record reported ahead of the slot, so the bound holds for epochs that report fewer than
+about 1,600 records before it. Counters saturate rather than wrap if the bound is broken.
 
 Export bus (partition to top)
 -----------------------------

@@ -262,6 +262,13 @@ descriptors in 42 cycles one bin receives at most 136,000 x 20 / 42 = 64,762 des
 on the length bin and the total stop while other counts go on, so the shares come out wrong (review finding R6).
 Counters saturate rather than wrap if the bound is broken.
 
+The walk estimates above count no reported records. The merge spends one cycle on each, so a slot's window also
+grows by the records reported ahead of it in the later epoch, and the bound holds only while that number stays under
+about 1,600 (the 773-descriptor margin at line rate). A legal setting can exceed it: with the maximum epoch length,
+limits of 1/256 and about 14,000 records in one epoch, the bench's maxlen run sends 66,418 descriptors into one of
+slot 63's bins within its window, and the counter saturates at 65,535 as specified. The shares of such a slot are
+then wrong as described for R6.
+
 Merge and share test
 --------------------
 

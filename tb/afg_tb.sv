@@ -325,6 +325,12 @@ module afg_tb;
   bit gen_on = 1'b0;
   int gen_index [PORTS];
   bit force_port0 = 1'b0;
+  // back-to-back burst on one port, outside the scoreboard
+  int burst_port = -1;
+  logic [71:0] burst_queue [$];
+  logic [71:0] burst_sent [$];
+  int burst_epoch = -1;
+  int burst_slot = -1;
   bit stats_on = 1'b0;
   longint offered [PORTS];
   longint counted [PORTS];
@@ -411,6 +417,18 @@ module afg_tb;
     for (int p = 0; p < n_ports; p++) begin
       send = 1'b0;
       d = '0;
+      if (p == burst_port) begin
+        if (burst_queue.size() > 0) begin
+          d = burst_queue.pop_front();
+          d[2:0] = p[2:0];
+          burst_sent.push_back(d);
+          sent_total++;
+          send = 1'b1;
+        end
+        desc_valid[p] <= send;
+        desc_data[p] <= send ? d : 72'h0;
+        continue;
+      end
       if (!hold && (line_rate_slot(p, cyc + 1) || (p == 0 && force_port0))) begin
         if (tx_queue[p].size() > 0) begin
           d = tx_queue[p].pop_front();
@@ -459,6 +477,24 @@ module afg_tb;
     repeat (4) @(posedge core_clk);
   endtask
 
+  // Back-to-back descriptors for one slot, with a quiet port 42 cycles either side, so that only the burst
+  // breaks the contract. Field 1 takes a value of its own bin for each descriptor.
+  task automatic overfill(input int port, input int slot, input int count);
+    while (tx_queue[port].size() > 0)
+      @(posedge core_clk);
+    burst_port = port;
+    repeat (42) @(posedge core_clk);
+    burst_epoch = n_pred;
+    burst_slot = slot;
+    burst_sent.delete();
+    for (int i = 0; i < count; i++)
+      burst_queue.push_back(make_desc(300, 1 + i, 4000, 64, 8'h10, slot, 1'b1, 1'b1));
+    while (burst_queue.size() > 0)
+      @(posedge core_clk);
+    repeat (42) @(posedge core_clk);
+    burst_port = -1;
+  endtask
+
   task automatic wait_until(input int cycle);
     while (cyc < cycle)
       @(posedge core_clk);
@@ -481,6 +517,8 @@ module afg_tb;
   bit cut_ok [int];
   int cut_at [int];
   bit cut_happened [int];
+  // a slot of a late walk whose descriptors up to a known cycle are all in its record
+  int split_at [int];
   bit status_seen [int];
   int status_time [int];
   int last_status = -1;
@@ -769,6 +807,57 @@ module afg_tb;
     return 1'b0;
   endfunction
 
+  // The burst breaks the input contract, so each of its descriptors after the first may be lost, and a lost one
+  // has no other effect. Its source ports all have bins of their own, so no entry of field 1 can pass a count of 1
+  // and the table keeps the first seven that were counted, in arrival order. Fields 0, 2 and 3 hold one value each.
+  function automatic void check_burst(input int e, input int s);
+    longint total;
+    int field;
+    int entries;
+    int last;
+    int index;
+    int others;
+    if (slot_records.size() == 0)
+      fail($sformatf("epoch %0d slot %0d: no records of the burst", e, s));
+    total = slot_records[0][63:32];
+    if (total < 1 || total > burst_sent.size())
+      fail($sformatf("epoch %0d slot %0d: total %0d of a burst of %0d", e, s, total, burst_sent.size()));
+    entries = 0;
+    others = 0;
+    last = -1;
+    field = 0;
+    for (int r = 0; r < slot_records.size(); r++) begin
+      if (verbose)
+        $display("burst record %0d: %s", r, show_record(slot_records[r]));
+      if (slot_records[r][103:102] < field)
+        fail($sformatf("epoch %0d slot %0d: burst records out of field order", e, s));
+      field = slot_records[r][103:102];
+      if (slot_records[r][63:32] != total)
+        fail($sformatf("epoch %0d slot %0d: burst records with different totals", e, s));
+      if (field != 1) begin
+        others++;
+        if (slot_records[r][95:80] != field_value(field, burst_sent[0]) || slot_records[r][31:0] != total)
+          fail($sformatf("epoch %0d slot %0d: burst field %0d %s, expected value %0d count %0d", e, s, field,
+                         show_record(slot_records[r]), field_value(field, burst_sent[0]), total));
+        continue;
+      end
+      index = -1;
+      for (int i = 0; i < burst_sent.size(); i++)
+        if (field_value(1, burst_sent[i]) == slot_records[r][95:80])
+          index = i;
+      if (index <= last || (entries == 0 && index != 0) || slot_records[r][31:0] != 1)
+        fail($sformatf("epoch %0d slot %0d: burst entry %s after descriptor %0d of the burst", e, s,
+                       show_record(slot_records[r]), last));
+      last = index;
+      entries++;
+    end
+    if (others != 3 || entries != (total < DEPTH ? total : DEPTH))
+      fail($sformatf("epoch %0d slot %0d: %0d burst entries in field 1 and %0d in the others, total %0d", e, s,
+                     entries, others, total));
+    if (verbose)
+      $display("burst of %0d descriptors, %0d counted", burst_sent.size(), total);
+  endfunction
+
   function automatic void finalize_slot(input int e, input int s, input int trigger);
     int low;
     int high;
@@ -796,11 +885,20 @@ module afg_tb;
       return;
     end
 
+    if (e == burst_epoch && s == burst_slot) begin
+      check_burst(e, s);
+      return;
+    end
+
     // bounds of each port's share of the epoch
     low = ends[e] - END_MARGIN;
     high = trigger;
     if (ends[e] + (s == 0 ? SLOT0_BOUND : WALK_BOUND) < high)
       high = ends[e] + (s == 0 ? SLOT0_BOUND : WALK_BOUND);
+    if (split_at.exists(e * SLOTS + s)) begin
+      low = split_at[e * SLOTS + s];
+      high = low;
+    end
     if (cut_at.exists(e) && cut_at[e] < high)
       high = cut_at[e];
     ambiguous = 1'b0;
@@ -1053,6 +1151,7 @@ module afg_tb;
     cut_ok.delete();
     cut_at.delete();
     cut_happened.delete();
+    split_at.delete();
     status_seen.delete();
     status_time.delete();
     last_status = -1;
@@ -1284,6 +1383,16 @@ module afg_tb;
     stop = ack_rise + EPOCH_MIN + 4000;
     wait_until(stop);
     gen_on = 1'b0;
+
+    // a burst beyond the contract, and descriptors after it on the same port
+    wait_status(0, 40000);
+    overfill(4, 20, 22);
+    for (int i = 0; i < 6; i++)
+      send(4, make_desc(400, 60 + i % 2, 70, 80, 8'h10, 21, 1'b1, 1'b1));
+    traffic_drain();
+    if (cyc > ends[0] + EPOCH_MIN - 2 * END_MARGIN)
+      fail("flood: burst did not fit the epoch");
+
     wait_status(1, 40000);
     expect_consumed();
     if (counted[0] < 9000)
@@ -1292,7 +1401,8 @@ module afg_tb;
 
   task automatic test_maxlen();
     int end0;
-    watchdog_cycles = 175000;
+    int saturate_start;
+    watchdog_cycles = 450000;
     start_run(32'h0001_FFFF);
     set_limits(0, 1, 1, 1, 1);
     cfg_flush();
@@ -1317,6 +1427,39 @@ module afg_tb;
     wait_until(ends[0] + EPOCH_MIN - 600);
     gen_on = 1'b0;
     wait_status(1, 20000);
+
+    // Epoch 2 runs at the upper bound and its merge reports about 14,000 records, one cycle each, so the walk
+    // reaches slot 63 about 16,000 cycles later than in epoch 1. That slot's window then holds more descriptors at
+    // line rate than a counter can, and port 7's source port bin of V (16'h0021) saturates. W (16'h0042), in the
+    // same bin, misses the full table after that and still ranks above its minimum, so it replaces Y (5).
+    check_status_gap = 1'b0;
+    lossy[2] = 1'b1;
+    saturate_start = cyc;
+    for (int p = 0; p < n_ports; p++)
+      for (int s = 0; s < 62; s++)
+        for (int k = 0; k < DEPTH; k++)
+          send(p, make_desc(128 + 8 * k, 10000 + 8 * p + k, 20000 + 8 * p + k, 8 * p + k, 8'h10, s, 1'b1, 1'b0));
+    send(7, make_desc(200, 16'h0005, 53, 64, 8'h10, 63, 1'b1, 1'b1));
+    for (int v = 6; v < 11; v++)
+      send(7, make_desc(400, v, 53, 64, 8'h10, 63, 1'b1, 1'b1));
+    for (int i = 0; i < 65536; i++)
+      send(7, make_desc(200 + 200 * (i % 4), 16'h0021, 53, 64, 8'h10, 63, 1'b1, 1'b1));
+    send(7, make_desc(600, 16'h0042, 53, 64, 8'h10, 63, 1'b1, 1'b1));
+    for (int i = 0; i < 6000; i++)
+      send(7, make_desc(200 + 200 * (i % 4), 16'h0021, 53, 64, 8'h10, 63, 1'b1, 1'b1));
+    for (int p = 0; p < 7; p++)
+      for (int i = 0; i < 60; i++)
+        send(p, make_desc(300, 16'h0005, 80, 32, 8'h10, 63, 1'b1, 1'b1));
+
+    // stop well before slot 63's burst, which follows the records of slots 61 and 62
+    wait_record(2, 61, 200000);
+    $display("saturation: window of %0d cycles from cycle %0d, epoch 1 ends at %0d, epoch 2 at %0d, %0d left",
+             cyc - saturate_start, saturate_start, ends[1], ends[2], tx_queue[7].size());
+    if (tx_queue[7].size() >= 6000)
+      fail($sformatf("maxlen: slot 63 window ended %0d descriptors before saturation", tx_queue[7].size() - 5999));
+    tx_queue[7].delete();
+    split_at[2 * SLOTS + 63] = cyc + 2;
+    wait_status(2, 60000);
     expect_consumed();
   endtask
 
