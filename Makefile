@@ -13,17 +13,14 @@ KIT_FLOW := flow/lib/kit.tcl
 PORT_ABC_TARGET := 560
 TOP_ABC_TARGET := 800
 
-.PHONY: flow port-synth port-floorplan port-pdn port-place port-scan port-cts port-groute port-route \
-	port-final port-gds port-abstract port-backend \
-	top-synth top-floorplan top-pdn top-place ci-flow clean-flow
+.PHONY: flow port-backend top-backend clean-flow ci-flow
 
-flow: port-backend top-place
+flow: port-backend top-backend
 
 # content stamps
 # A stage reruns when the content of its inputs changes, not their dates, so a fresh checkout or a touched file
 # that is unchanged rebuilds nothing. Each stamp holds the hashes of its inputs and the make variables given
 # as its argument, and is rewritten only when these differ.
-STAMPS := build/afg_port/stamps
 define stamp
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } > $@.new
@@ -33,126 +30,127 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# One OpenROAD stage: $(call openroad_stage,target prefix,level,stage,previous database,script,other inputs,threads)
+define openroad_stage
+.PHONY: $(1)-$(3)
+$(1)-$(3): build/$(2)/$(3).odb
+build/$(2)/stamps/$(3): $(4) $(5) $(6) FORCE
+	$$(call stamp)
+build/$(2)/$(3).odb: build/$(2)/stamps/$(3)
+	LEVEL=$(2) openroad -threads $(7) -no_splash -exit $(5) 2>&1 | tee build/$(2)/$(3).log
+endef
+
+# The run-time technology file names its LEFs by absolute path: KLayout reads them from the DEF's folder,
+# and a GDS streamed with a missing LEF loses its vias with a warning only. The fakerams have no layout.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+KIT_CELL_GDS := $(foreach tag,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# $(call stream,level,extra LEFs,extra GDS)
+define stream
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+		--output build/$(1)/klayout.lyt --lef-files $(KIT_LEFS) $(2) --reference-dir build/$(1)
+	sed -i 's|<lef-files>[./]*opt/|<lef-files>/opt/|g' build/$(1)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+		-rd in_files="$(KIT_CELL_GDS) $(3)" -rd seal_file= -rd out_file=build/$(1)/$(1).gds \
+		-rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/gds.log
+endef
+
 # partition
 
 PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/afg_port.json"))["files"]))')
 PORT_SETUP := flow/afg_port/setup.tcl $(KIT_FLOW)
-PORT_BACKEND := flow/afg_port/backend.tcl $(PORT_SETUP) constraints/afg_port.flow.sdc constraints/afg_port.func.sdc
-OPENROAD_WIDE := openroad -threads 8 -no_splash -exit
+PORT_FUNC := $(PORT_SETUP) constraints/afg_port.func.sdc
+PORT_BACKEND := flow/afg_port/backend.tcl flow/lib/corners.tcl $(PORT_FUNC) constraints/afg_port.flow.sdc
 
+.PHONY: port-synth
 port-synth: build/afg_port/synth.v
-$(STAMPS)/synth: $(PORT_RTL) flow/lib/synth.tcl FORCE
+build/afg_port/stamps/synth: $(PORT_RTL) flow/lib/synth.tcl FORCE
 	$(call stamp,$(PORT_ABC_TARGET))
-build/afg_port/synth.v: $(STAMPS)/synth
+build/afg_port/synth.v: build/afg_port/stamps/synth
 	mkdir -p build/afg_port
 	DESIGN=afg_port OUT_DIR=build/afg_port ABC_DELAY_TARGET=$(PORT_ABC_TARGET) RTL="$(PORT_RTL)" \
 		yosys -c flow/lib/synth.tcl > build/afg_port/synth.log 2>&1
 
-port-floorplan: build/afg_port/floorplan.odb
-$(STAMPS)/floorplan: build/afg_port/synth.v flow/afg_port/floorplan.tcl $(PORT_SETUP) \
-		constraints/afg_port.func.sdc FORCE
-	$(call stamp)
-build/afg_port/floorplan.odb: $(STAMPS)/floorplan
-	$(OPENROAD) flow/afg_port/floorplan.tcl 2>&1 | tee build/afg_port/floorplan.log
-
-port-pdn: build/afg_port/pdn.odb
-$(STAMPS)/pdn: build/afg_port/floorplan.odb flow/afg_port/pdn.tcl $(PORT_SETUP) FORCE
-	$(call stamp)
-build/afg_port/pdn.odb: $(STAMPS)/pdn
-	$(OPENROAD) flow/afg_port/pdn.tcl 2>&1 | tee build/afg_port/pdn.log
-
-port-place: build/afg_port/place.odb
-$(STAMPS)/place: build/afg_port/pdn.odb flow/lib/place.tcl $(PORT_SETUP) constraints/afg_port.func.sdc FORCE
-	$(call stamp)
-build/afg_port/place.odb: $(STAMPS)/place
-	LEVEL=afg_port $(OPENROAD) flow/lib/place.tcl 2>&1 | tee build/afg_port/place.log
-
-# scan swap and stitch, clock tree, routing
-port-scan: build/afg_port/scan.odb
-$(STAMPS)/scan: build/afg_port/place.odb flow/afg_port/scan.tcl $(PORT_BACKEND) FORCE
-	$(call stamp)
-build/afg_port/scan.odb: $(STAMPS)/scan
-	$(OPENROAD) flow/afg_port/scan.tcl 2>&1 | tee build/afg_port/scan.log
-
-port-cts: build/afg_port/cts.odb
-$(STAMPS)/cts: build/afg_port/scan.odb flow/afg_port/clock.tcl $(PORT_BACKEND) FORCE
-	$(call stamp)
-build/afg_port/cts.odb: $(STAMPS)/cts
-	$(OPENROAD_WIDE) flow/afg_port/clock.tcl 2>&1 | tee build/afg_port/clock.log
-
-port-groute: build/afg_port/groute.odb
-$(STAMPS)/groute: build/afg_port/cts.odb flow/afg_port/groute.tcl $(PORT_BACKEND) FORCE
-	$(call stamp)
-build/afg_port/groute.odb: $(STAMPS)/groute
-	$(OPENROAD_WIDE) flow/afg_port/groute.tcl 2>&1 | tee build/afg_port/groute.log
-
-port-route: build/afg_port/route.odb
-$(STAMPS)/route: build/afg_port/groute.odb flow/afg_port/droute.tcl $(PORT_BACKEND) FORCE
-	$(call stamp)
-build/afg_port/route.odb: $(STAMPS)/route
-	$(OPENROAD_WIDE) flow/afg_port/droute.tcl 2>&1 | tee build/afg_port/droute.log
-
-# final database, DEF, netlist and parasitics
-port-final: build/afg_port/final.odb
-$(STAMPS)/final: build/afg_port/route.odb flow/afg_port/final.tcl $(PORT_BACKEND) FORCE
-	$(call stamp)
-build/afg_port/final.odb: $(STAMPS)/final
-	$(OPENROAD) flow/afg_port/final.tcl 2>&1 | tee build/afg_port/final.log
+$(eval $(call openroad_stage,port,afg_port,floorplan,build/afg_port/synth.v,flow/afg_port/floorplan.tcl,$(PORT_FUNC),4))
+$(eval $(call openroad_stage,port,afg_port,pdn,build/afg_port/floorplan.odb,flow/afg_port/pdn.tcl,$(PORT_SETUP),4))
+$(eval $(call openroad_stage,port,afg_port,place,build/afg_port/pdn.odb,flow/lib/place.tcl,$(PORT_FUNC),4))
+$(eval $(call openroad_stage,port,afg_port,scan,build/afg_port/place.odb,flow/afg_port/scan.tcl,$(PORT_BACKEND),4))
+$(eval $(call openroad_stage,port,afg_port,cts,build/afg_port/scan.odb,flow/afg_port/clock.tcl,$(PORT_BACKEND),8))
+$(eval $(call openroad_stage,port,afg_port,groute,build/afg_port/cts.odb,flow/lib/groute.tcl,$(PORT_BACKEND),8))
+$(eval $(call openroad_stage,port,afg_port,route,build/afg_port/groute.odb,flow/lib/droute.tcl,$(PORT_BACKEND),8))
+$(eval $(call openroad_stage,port,afg_port,eco,build/afg_port/route.odb,flow/lib/eco.tcl,$(PORT_BACKEND),8))
+$(eval $(call openroad_stage,port,afg_port,final,build/afg_port/eco.odb,flow/lib/final.tcl,$(PORT_BACKEND),4))
 build/afg_port/final.def build/afg_port/final.v build/afg_port/final.spef: build/afg_port/final.odb
 
-# GDS
-# The run-time technology file names its LEFs by absolute path: KLayout reads them from the DEF's folder,
-# and a GDS streamed with a missing LEF loses its vias with a warning only. The fakerams have no layout.
-KIT_DIR := $(FLOW_HOME)/platforms/asap7
-PORT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-	$(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
-PORT_CELL_GDS := $(foreach tag,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-
+.PHONY: port-gds
 port-gds: build/afg_port/afg_port.gds
-$(STAMPS)/gds: build/afg_port/final.def FORCE
+build/afg_port/stamps/gds: build/afg_port/final.def FORCE
 	$(call stamp,$(KIT_DIR))
-build/afg_port/afg_port.gds: $(STAMPS)/gds
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
-		--output build/afg_port/klayout.lyt --lef-files $(PORT_LEFS) --reference-dir build/afg_port
-	sed -i 's|<lef-files>[./]*opt/|<lef-files>/opt/|g' build/afg_port/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=afg_port -rd in_def=build/afg_port/final.def \
-		-rd in_files="$(PORT_CELL_GDS)" -rd seal_file= -rd out_file=$@ \
-		-rd tech_file=build/afg_port/klayout.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/afg_port/gds.log
+build/afg_port/afg_port.gds: build/afg_port/stamps/gds
+	$(call stream,afg_port,,)
 
 # views for the top, from the final database, one corner a session
 PORT_VIEWS := build/afg_port/afg_port_SS.lib build/afg_port/afg_port_FF.lib build/afg_port/afg_port_TT.lib
+.PHONY: port-abstract
 port-abstract: $(PORT_VIEWS)
-$(STAMPS)/abstract: build/afg_port/final.odb build/afg_port/final.spef flow/afg_port/abstract.tcl $(PORT_SETUP) \
-		constraints/afg_port.func.sdc FORCE
+build/afg_port/stamps/abstract: build/afg_port/final.odb build/afg_port/final.spef flow/afg_port/abstract.tcl \
+		$(PORT_FUNC) FORCE
 	$(call stamp)
-build/afg_port/afg_port_%.lib: $(STAMPS)/abstract
+build/afg_port/afg_port_%.lib: build/afg_port/stamps/abstract
 	CORNER=$* $(OPENROAD) flow/afg_port/abstract.tcl 2>&1 | tee build/afg_port/abstract_$*.log
-build/afg_port/afg_port.lef: build/afg_port/afg_port_SS.lib
+build/afg_port/afg_port.lef build/afg_port/afg_port_SS.latency: build/afg_port/afg_port_SS.lib
 
 port-backend: build/afg_port/afg_port.gds $(PORT_VIEWS)
 
 # top level
 
+TOP_SETUP := flow/afg_top/setup.tcl $(KIT_FLOW) build/afg_port/afg_port.lef $(PORT_VIEWS)
+TOP_FUNC := $(TOP_SETUP) constraints/afg_top.func.sdc
+TOP_BACKEND := flow/afg_top/backend.tcl flow/lib/corners.tcl $(TOP_FUNC) constraints/afg_top.flow.sdc
+
+.PHONY: top-synth
 top-synth: build/afg_top/synth.v
-build/afg_top/synth.v: $(RTL) flow/lib/synth.tcl
+build/afg_top/stamps/synth: $(RTL) flow/lib/synth.tcl FORCE
+	$(call stamp,$(TOP_ABC_TARGET))
+build/afg_top/synth.v: build/afg_top/stamps/synth
 	mkdir -p build/afg_top
 	DESIGN=afg_top OUT_DIR=build/afg_top ABC_DELAY_TARGET=$(TOP_ABC_TARGET) RTL="$(RTL)" \
 		BLACKBOXES=afg_port BLACKBOX_PARAMETERS=TOPK_DEPTH \
 		yosys -c flow/lib/synth.tcl > build/afg_top/synth.log 2>&1
 
-top-floorplan: build/afg_top/floorplan.odb
-build/afg_top/floorplan.odb: build/afg_top/synth.v build/afg_port/afg_port.lef $(PORT_VIEWS) \
-		flow/afg_top/floorplan.tcl flow/afg_top/setup.tcl $(KIT_FLOW) constraints/afg_top.func.sdc
-	$(OPENROAD) flow/afg_top/floorplan.tcl 2>&1 | tee build/afg_top/floorplan.log
+$(eval $(call openroad_stage,top,afg_top,floorplan,build/afg_top/synth.v,flow/afg_top/floorplan.tcl,$(TOP_FUNC),4))
+$(eval $(call openroad_stage,top,afg_top,pdn,build/afg_top/floorplan.odb,flow/afg_top/pdn.tcl,$(TOP_SETUP),4))
+$(eval $(call openroad_stage,top,afg_top,place,build/afg_top/pdn.odb,flow/lib/place.tcl,$(TOP_FUNC),4))
+$(eval $(call openroad_stage,top,afg_top,scan,build/afg_top/place.odb,flow/afg_top/scan.tcl,$(TOP_BACKEND),4))
+$(eval $(call openroad_stage,top,afg_top,cts,build/afg_top/scan.odb,flow/afg_top/clock.tcl,$(TOP_BACKEND) build/afg_port/afg_port_SS.latency,8))
+$(eval $(call openroad_stage,top,afg_top,groute,build/afg_top/cts.odb,flow/lib/groute.tcl,$(TOP_BACKEND),8))
+$(eval $(call openroad_stage,top,afg_top,route,build/afg_top/groute.odb,flow/lib/droute.tcl,$(TOP_BACKEND),8))
+$(eval $(call openroad_stage,top,afg_top,eco,build/afg_top/route.odb,flow/lib/eco.tcl,$(TOP_BACKEND),8))
+$(eval $(call openroad_stage,top,afg_top,final,build/afg_top/eco.odb,flow/lib/final.tcl,$(TOP_BACKEND),4))
+build/afg_top/final.def build/afg_top/final.v build/afg_top/final.spef: build/afg_top/final.odb
 
-top-pdn: build/afg_top/pdn.odb
-build/afg_top/pdn.odb: build/afg_top/floorplan.odb flow/afg_top/pdn.tcl
-	$(OPENROAD) flow/afg_top/pdn.tcl 2>&1 | tee build/afg_top/pdn.log
+.PHONY: top-gds
+top-gds: build/afg_top/afg_top.gds
+build/afg_top/stamps/gds: build/afg_top/final.def build/afg_port/afg_port.gds build/afg_port/afg_port.lef FORCE
+	$(call stamp,$(KIT_DIR))
+build/afg_top/afg_top.gds: build/afg_top/stamps/gds
+	$(call stream,afg_top,$(abspath build/afg_port/afg_port.lef),build/afg_port/afg_port.gds)
 
-top-place: build/afg_top/place.odb
-build/afg_top/place.odb: build/afg_top/pdn.odb flow/lib/place.tcl
-	LEVEL=afg_top $(OPENROAD) flow/lib/place.tcl 2>&1 | tee build/afg_top/place.log
+# bump feed points for sign-off, from the grid
+.PHONY: top-bumps
+top-bumps: signoff/afg_top.power.toml
+build/afg_top/stamps/bumps: build/afg_top/pdn.odb flow/afg_top/bumps.tcl $(TOP_SETUP) FORCE
+	$(call stamp)
+signoff/afg_top.power.toml: build/afg_top/stamps/bumps
+	$(OPENROAD) flow/afg_top/bumps.tcl 2>&1 | tee build/afg_top/bumps.log
+
+top-backend: build/afg_top/afg_top.gds signoff/afg_top.power.toml
+
+clean-flow:
+	rm -rf build/afg_port build/afg_top
 
 # CI: the partition through placement, then the flow's own checks in both modes. A constraint that names
 # nothing shows only as a timer warning, so the logs are searched for it.
@@ -163,9 +161,6 @@ ci-flow: port-place
 		! grep -E '\[WARNING STA-[0-9]+\].*(not found|matches nothing|no .* matched)' build/afg_port/check_$$mode.log \
 			|| exit 1; \
 	done
-
-clean-flow:
-	rm -rf build/afg_port build/afg_top
 
 # CI: the checks of every landing. The function checks and the early checks run through signoff; the flow runs
 # the partition through global placement, and the floorplan check must pass on it and fail on its bad case.

@@ -47,9 +47,10 @@ set_output_delay {*}$host_edge -min 0 [get_ports {sig_tvalid sig_tdata[*] sig_tk
 
 # power handshake, south edge
 # The asynchronous ports get a zero delay only so that the timer has an arrival or a requirement at them;
-# the bounds below replace the clocked check.
-set_input_delay {*}$core_edge 0 [get_ports pwr_req]
-set_output_delay {*}$core_edge 0 [get_ports pwr_ack]
+# the bounds below replace the clocked check. They take the clock without a reference pin, because the bound
+# runs from the pin itself and the reference register's latency is no part of it.
+set_input_delay -clock core_clk 0 [get_ports pwr_req]
+set_output_delay -clock core_clk 0 [get_ports pwr_ack]
 # pwr_req is asynchronous and enters a synchronizer: bound its wire to one core cycle instead of a clocked budget.
 set_max_delay 800 -ignore_clock_latency -from [get_ports pwr_req]
 # The synchronizer's first stage may go metastable by design, so the input has no hold check.
@@ -60,8 +61,8 @@ set_max_delay 800 -ignore_clock_latency -to [get_ports pwr_ack]
 set_false_path -hold -to [get_ports pwr_ack]
 
 # resets, north centre
-set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
-set_input_delay {*}$host_edge 0 [get_ports host_rst_n]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock host_clk 0 [get_ports host_rst_n]
 # Both resets are asynchronous and enter their own domain's synchronizer: bound the wire to one core cycle.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
 # The reset synchronizers' first stages may go metastable by design, so the resets have no hold check.

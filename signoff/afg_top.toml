@@ -1,5 +1,10 @@
-include = "signoff/afg_top.limits.toml"
+include = ["signoff/afg_top.limits.toml", "signoff/afg_top.power.toml"]
 design = "designs/afg_top.json"
+
+[files]
+synth = "build/afg_top/synth.v"
+odb = "build/afg_top/final.odb"
+gds = "build/afg_top/afg_top.gds"
 
 # The top's own chains are stitched after placement, like the partition's; scan_out[35:32] is tied low in the RTL.
 [[inserted]]

@@ -20,6 +20,12 @@ proc set_driving_cell {args} {
 set ::clock_tree_built 1
 read_spef build/afg_port/final.spef
 read_sdc $main_sdc
+
+# mean register clock latency, which the top's tree balances its own registers against
+set channel [open build/afg_port/afg_port_$corner.latency w]
+puts $channel [format %.2f [mean_clock_arrival core_clk]]
+close $channel
+
 write_timing_model -library_name afg_port_$corner -cell_name afg_port build/afg_port/afg_port_$corner.lib
 
 if {$corner eq "SS"} {

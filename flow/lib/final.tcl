@@ -1,7 +1,8 @@
-# afg_port fill and final database, DEF, netlist and parasitics
-source flow/afg_port/backend.tcl
+# Fill and final database, DEF, netlist and parasitics of one level
+set level $::env(LEVEL)
+source flow/$level/backend.tcl
 read_kit_lefs
-read_db [stage_file afg_port route]
+read_db [stage_file $level eco]
 report_cells
 
 # Fill goes in after routing: the kit's fillers hold only the supply rails. Each gap takes the flavour of
@@ -17,11 +18,11 @@ foreach net $supply_nets {
     check_power_grid -net $net
 }
 
-save_stage afg_port final
-write_def build/afg_port/final.def
-write_verilog build/afg_port/final.v
+save_stage $level final
+write_def build/$level/final.def
+write_verilog build/$level/final.v
 
 # Extraction drops the router's patches, so it follows the database and the DEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef build/afg_port/final.spef
+write_spef build/$level/final.spef

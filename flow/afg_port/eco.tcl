@@ -1,4 +1,0 @@
-# afg_port ECO
-# ECOs run on the frozen routed database as scripts of their own, with any RTL change as a patch applied to a
-# copy, so that make still rebuilds the frozen design. There is none yet.
-error "afg_port has no ECO"

@@ -1,0 +1,112 @@
+# Timing ECO of one level on its routed database: repair on extracted parasitics, then reroute what moved
+set level $::env(LEVEL)
+source flow/$level/backend.tcl
+open_stage_corners $level route
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
+set_kit_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# The kit has one set of extraction rules. Read into both corners by name, since extract_parasitics alone
+# annotates one corner of a session that has two.
+proc annotate {spef} {
+    global kit_dir
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+define_process_corner -ext_model_index 0 X
+annotate build/$level/eco_before.spef
+report_corners
+
+# connectivity before
+# A net is rerouted when a pin joins or leaves it, or when a cell on it moves or changes size. A swap between
+# the kit's flavours keeps the layout of every pin, so it needs no new wire.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+    return $name
+}
+
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation]]
+    }
+    return [lsort $pins]
+}
+
+set before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    dict set before [$net getName] [net_signature $net]
+}
+
+# repair
+# The margins are small: these parasitics are the extracted ones that sign-off reads. Cells that were there
+# before are locked while the new and resized ones are legalised.
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [footprint [$inst getMaster]] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 3 -repair_tns 100
+repair_timing -hold -hold_margin 3
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [footprint [$inst getMaster]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+puts "eco: $changed nets to reroute"
+global_route -end_incremental -allow_congestion -congestion_report_file build/$level/eco_congestion.rpt
+
+# A second detailed_route in one session starts from a broken state, so a stop on a pin without an access point
+# (DRT-1231) ends the stage: the nets of that cell need their wires removed in a new session.
+if {$changed > 0} {
+    detailed_route -droute_end_iter 64 -output_drc build/$level/eco_drc.rpt -verbose 1
+}
+
+annotate build/$level/eco_after.spef
+report_cells
+report_corners
+report_checks -path_delay max -group_path_count 3 -scenes slow
+report_checks -path_delay min -group_path_count 3 -scenes fast
+
+save_stage $level eco
