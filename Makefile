@@ -188,9 +188,9 @@ ci-floorplan: port-place
 # Each check also runs on its bad case in tests/cases, which must fail for the reason the check looks for.
 CHECKS := build/checks
 CLAMP_NETLIST ?= build/afg_top/synth.v
-.PHONY: checks check-fourstate check-powercycle check-clamps check-scan check-mbist
+.PHONY: checks check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-upf
 
-checks: check-fourstate check-powercycle check-clamps check-scan check-mbist
+checks: check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-upf
 
 check-fourstate:
 	mkdir -p $(CHECKS)
@@ -224,3 +224,17 @@ check-mbist:
 		! tests/check_mbist.sh tests/cases/$$model.v > $(CHECKS)/mbist_$$model.log 2>&1 || exit 1; \
 		grep -q 'MBIST FAIL: mbist_fail = 1' $(CHECKS)/mbist_$$model.log || exit 1; \
 	done
+
+# The chip's 36 chains on the top's final netlist with eight copies of the partition's.
+check-scan-top:
+	mkdir -p $(CHECKS)
+	tests/check_scan_top.sh
+	! tests/check_scan_top.sh tests/cases/scan_top_enable_low.sed > $(CHECKS)/scan_top_bad.log 2>&1
+	grep -q 'SCAN FAIL: chains hold' $(CHECKS)/scan_top_bad.log
+
+# The power intent against the top's synthesized netlist and its grid.
+check-upf: build/afg_top/synth.v
+	mkdir -p $(CHECKS)
+	tests/check_upf.sh
+	! tests/check_upf.sh tests/cases/upf_misspelled_element.sed > $(CHECKS)/upf_bad.log 2>&1
+	grep -q 'UPF FAIL: element u_prot3' $(CHECKS)/upf_bad.log
