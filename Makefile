@@ -81,7 +81,13 @@ $(eval $(call openroad_stage,port,afg_port,scan,build/afg_port/place.odb,flow/af
 $(eval $(call openroad_stage,port,afg_port,cts,build/afg_port/scan.odb,flow/afg_port/clock.tcl,$(PORT_BACKEND),8))
 $(eval $(call openroad_stage,port,afg_port,groute,build/afg_port/cts.odb,flow/lib/groute.tcl,$(PORT_BACKEND),8))
 $(eval $(call openroad_stage,port,afg_port,route,build/afg_port/groute.odb,flow/lib/droute.tcl,$(PORT_BACKEND),8))
-$(eval $(call openroad_stage,port,afg_port,eco,build/afg_port/route.odb,flow/lib/eco.tcl,$(PORT_BACKEND),8))
+.PHONY: port-eco
+port-eco: build/afg_port/eco.odb
+build/afg_port/stamps/eco: build/afg_port/route.odb flow/lib/extract.tcl flow/lib/eco.tcl $(PORT_BACKEND) FORCE
+	$(call stamp)
+build/afg_port/eco.odb: build/afg_port/stamps/eco
+	LEVEL=afg_port STAGE=route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/afg_port/extract_route.log
+	LEVEL=afg_port openroad -threads 8 -no_splash -exit flow/lib/eco.tcl 2>&1 | tee build/afg_port/eco.log
 $(eval $(call openroad_stage,port,afg_port,final,build/afg_port/eco.odb,flow/lib/final.tcl,$(PORT_BACKEND),4))
 build/afg_port/final.def build/afg_port/final.v build/afg_port/final.spef: build/afg_port/final.odb
 
@@ -128,7 +134,13 @@ $(eval $(call openroad_stage,top,afg_top,scan,build/afg_top/place.odb,flow/afg_t
 $(eval $(call openroad_stage,top,afg_top,cts,build/afg_top/scan.odb,flow/afg_top/clock.tcl,$(TOP_BACKEND) build/afg_port/afg_port_SS.latency,8))
 $(eval $(call openroad_stage,top,afg_top,groute,build/afg_top/cts.odb,flow/lib/groute.tcl,$(TOP_BACKEND),8))
 $(eval $(call openroad_stage,top,afg_top,route,build/afg_top/groute.odb,flow/lib/droute.tcl,$(TOP_BACKEND),8))
-$(eval $(call openroad_stage,top,afg_top,eco,build/afg_top/route.odb,flow/lib/eco.tcl,$(TOP_BACKEND),8))
+.PHONY: top-eco
+top-eco: build/afg_top/eco.odb
+build/afg_top/stamps/eco: build/afg_top/route.odb flow/lib/extract.tcl flow/lib/eco.tcl $(TOP_BACKEND) FORCE
+	$(call stamp)
+build/afg_top/eco.odb: build/afg_top/stamps/eco
+	LEVEL=afg_top STAGE=route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/afg_top/extract_route.log
+	LEVEL=afg_top openroad -threads 8 -no_splash -exit flow/lib/eco.tcl 2>&1 | tee build/afg_top/eco.log
 $(eval $(call openroad_stage,top,afg_top,final,build/afg_top/eco.odb,flow/lib/final.tcl,$(TOP_BACKEND),4))
 build/afg_top/final.def build/afg_top/final.v build/afg_top/final.spef: build/afg_top/final.odb
 

@@ -12,19 +12,12 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
-# The kit has one set of extraction rules. Read into both corners by name, since extract_parasitics alone
-# annotates one corner of a session that has two.
-proc annotate {spef} {
-    global kit_dir
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+# The routed database's parasitics come from a session of their own (flow/lib/extract.tcl), since extraction
+# drops the router's patches from the database that it reads. The kit has one set of extraction rules, read
+# into both corners.
+foreach corner {slow fast} {
+    read_spef -corner $corner build/$level/route.spef
 }
-
-define_process_corner -ext_model_index 0 X
-annotate build/$level/eco_before.spef
 report_corners
 
 # connectivity before
@@ -103,7 +96,6 @@ if {$changed > 0} {
     detailed_route -droute_end_iter 64 -output_drc build/$level/eco_drc.rpt -verbose 1
 }
 
-annotate build/$level/eco_after.spef
 report_cells
 report_corners
 report_checks -path_delay max -group_path_count 3 -scenes slow
