@@ -200,9 +200,11 @@ ci-floorplan: port-place
 # Each check also runs on its bad case in tests/cases, which must fail for the reason the check looks for.
 CHECKS := build/checks
 CLAMP_NETLIST ?= build/afg_top/synth.v
-.PHONY: checks check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-upf
+.PHONY: checks check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-upf \
+	check-flat-timing check-levels check-ir-maps
 
-checks: check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-upf
+checks: check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-upf \
+	check-flat-timing check-levels check-ir-maps
 
 check-fourstate:
 	mkdir -p $(CHECKS)
@@ -250,3 +252,27 @@ check-upf: build/afg_top/synth.v
 	tests/check_upf.sh
 	! tests/check_upf.sh tests/cases/upf_misspelled_element.sed > $(CHECKS)/upf_bad.log 2>&1
 	grep -q 'UPF FAIL: element u_prot3' $(CHECKS)/upf_bad.log
+
+# Flat timing of the top over eight copies of the partition, every mode at SS and FF, from both final netlists
+# and SPEFs. The bad case adds 400 ps of setup uncertainty.
+check-flat-timing:
+	mkdir -p $(CHECKS)
+	tests/check_flat_timing.sh
+	! FLAT_SDC=tests/cases/flat_tight_clock.sdc FLAT_MODES=func FLAT_CORNERS=SS FLAT_OUT=$(CHECKS)/flat_timing_bad \
+		tests/check_flat_timing.sh > $(CHECKS)/flat_timing_bad.log 2>&1
+	grep -q 'flat_timing FAIL' $(CHECKS)/flat_timing_bad.log
+
+# SLVT share, utilization, outlines and cell counts of both final databases.
+check-levels:
+	mkdir -p $(CHECKS)
+	python3 tests/check_levels.py
+	! python3 tests/check_levels.py --break tests/cases/levels_all_slvt.py > $(CHECKS)/levels_bad.log 2>&1
+	grep -q 'levels FAIL' $(CHECKS)/levels_bad.log
+
+# Drop maps of every rail from the sign-off runs' IR analysis, drawn into runs/.
+check-ir-maps:
+	mkdir -p $(CHECKS)
+	python3 tests/ir_maps.py build/signoff/afg_port/ir --nets VDD,VSS --out runs/ir/afg_port
+	python3 tests/ir_maps.py build/signoff/afg_top/ir --nets VDD_AO,VDD_SW,VSS --out runs/ir/afg_top
+	! python3 tests/ir_maps.py tests/cases/ir_truncated --nets VDD,VSS --out $(CHECKS)/ir_bad > $(CHECKS)/ir_bad.log 2>&1
+	grep -q 'FAIL' $(CHECKS)/ir_bad.log

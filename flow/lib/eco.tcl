@@ -38,11 +38,15 @@ proc net_signature {net} {
 }
 
 set before {}
+set routed {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     dict set before [$net getName] [net_signature $net]
+    if {[$net getWire] ne "NULL"} {
+        dict set routed [$net getName] 1
+    }
 }
 
 # repair
@@ -53,6 +57,7 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [footprint [$inst getMaster]] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 3 -repair_tns 100
 repair_timing -hold -hold_margin 3
 
@@ -78,7 +83,9 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    set same [expr {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]}]
+    # Repair moves that are tried and taken back leave a net as it was but without its wire.
+    if {$same && ([$net getWire] ne "NULL" || ![dict exists $routed $name])} {
         continue
     }
     set wire [$net getWire]
