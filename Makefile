@@ -83,11 +83,13 @@ $(eval $(call openroad_stage,port,afg_port,groute,build/afg_port/cts.odb,flow/li
 $(eval $(call openroad_stage,port,afg_port,route,build/afg_port/groute.odb,flow/lib/droute.tcl,$(PORT_BACKEND),8))
 .PHONY: port-eco
 port-eco: build/afg_port/eco.odb
-build/afg_port/stamps/eco: build/afg_port/route.odb flow/lib/extract.tcl flow/lib/eco.tcl $(PORT_BACKEND) FORCE
+build/afg_port/stamps/eco: build/afg_port/route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl $(PORT_BACKEND) FORCE
 	$(call stamp)
 build/afg_port/eco.odb: build/afg_port/stamps/eco
+	rm -f build/afg_port/eco.odb build/afg_port/eco_swaps.txt
 	LEVEL=afg_port STAGE=route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/afg_port/extract_route.log
 	LEVEL=afg_port openroad -threads 8 -no_splash -exit flow/lib/eco.tcl 2>&1 | tee build/afg_port/eco.log
+	[ -f build/afg_port/eco.odb ] || LEVEL=afg_port $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 | tee build/afg_port/eco_apply.log
 $(eval $(call openroad_stage,port,afg_port,final,build/afg_port/eco.odb,flow/lib/final.tcl,$(PORT_BACKEND),4))
 build/afg_port/final.def build/afg_port/final.v build/afg_port/final.spef: build/afg_port/final.odb
 
@@ -136,11 +138,13 @@ $(eval $(call openroad_stage,top,afg_top,groute,build/afg_top/cts.odb,flow/lib/g
 $(eval $(call openroad_stage,top,afg_top,route,build/afg_top/groute.odb,flow/lib/droute.tcl,$(TOP_BACKEND),8))
 .PHONY: top-eco
 top-eco: build/afg_top/eco.odb
-build/afg_top/stamps/eco: build/afg_top/route.odb flow/lib/extract.tcl flow/lib/eco.tcl $(TOP_BACKEND) FORCE
+build/afg_top/stamps/eco: build/afg_top/route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl $(TOP_BACKEND) FORCE
 	$(call stamp)
 build/afg_top/eco.odb: build/afg_top/stamps/eco
+	rm -f build/afg_top/eco.odb build/afg_top/eco_swaps.txt
 	LEVEL=afg_top STAGE=route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/afg_top/extract_route.log
 	LEVEL=afg_top openroad -threads 8 -no_splash -exit flow/lib/eco.tcl 2>&1 | tee build/afg_top/eco.log
+	[ -f build/afg_top/eco.odb ] || LEVEL=afg_top $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 | tee build/afg_top/eco_apply.log
 $(eval $(call openroad_stage,top,afg_top,final,build/afg_top/eco.odb,flow/lib/final.tcl,$(TOP_BACKEND),4))
 build/afg_top/final.def build/afg_top/final.v build/afg_top/final.spef: build/afg_top/final.odb
 
@@ -173,6 +177,15 @@ ci-flow: port-place
 		! grep -E '\[WARNING STA-[0-9]+\].*(not found|matches nothing|no .* matched)' build/afg_port/check_$$mode.log \
 			|| exit 1; \
 	done
+
+# Sign-off of both levels from the built layouts, then the own checks. The partition's run stays in
+# build/signoff/afg_port, where the top's check of its levels reads it.
+.PHONY: signoff
+signoff: port-backend
+	signoff run signoff/afg_port.toml -j 8
+	$(MAKE) top-backend
+	signoff run signoff/afg_top.toml -j 8
+	$(MAKE) checks
 
 # CI: the checks of every landing. The function checks and the early checks run through signoff; the flow runs
 # the partition through global placement, and the floorplan check must pass on it and fail on its bad case.

@@ -50,16 +50,48 @@ foreach net [$block getNets] {
 }
 
 # repair
-# The margins are small: these parasitics are the extracted ones that sign-off reads. Cells that were there
-# before are locked while the new and resized ones are legalised.
+# Setup is repaired by swaps within a cell's footprint only, since any other move needs new wires, and an
+# incremental detailed route of this database stopped on a pin without an access point (DRT-1231). Hold is
+# repaired only where it misses. Cells that were there before are locked while new and resized ones are
+# legalised.
 set placed {}
 foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [footprint [$inst getMaster]] [$inst getPlacementStatus]]
+    dict set placed [$inst getName] [list [footprint [$inst getMaster]] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 3 -repair_tns 100
-repair_timing -hold -hold_margin 3
+repair_timing -setup -setup_margin 3 -repair_tns 100 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin 0
+
+# Flavour swaps alone need no routing. The resizer drops the wires of a swapped cell's nets all the same, so
+# the swaps are written out and made on the routed database in a new session (flow/lib/eco_apply.tcl).
+set swaps {}
+set other 0
+set kept 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+        incr other
+        continue
+    }
+    incr kept
+    if {[lindex [dict get $placed $name] 0] ne [footprint [$inst getMaster]]} {
+        incr other
+    } elseif {[lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} {
+        lappend swaps [list $name [[$inst getMaster] getName]]
+    }
+}
+incr other [expr {[dict size $placed] - $kept}]
+puts "eco: [llength $swaps] flavour swaps, $other other changes"
+if {$other == 0} {
+    set channel [open build/$level/eco_swaps.txt w]
+    foreach swap $swaps {
+        puts $channel $swap
+    }
+    close $channel
+    report_corners
+    exit
+}
 
 set locked {}
 foreach inst [$block getInsts] {
