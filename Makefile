@@ -83,13 +83,15 @@ $(eval $(call openroad_stage,port,afg_port,groute,build/afg_port/cts.odb,flow/li
 $(eval $(call openroad_stage,port,afg_port,route,build/afg_port/groute.odb,flow/lib/droute.tcl,$(PORT_BACKEND),8))
 .PHONY: port-eco
 port-eco: build/afg_port/eco.odb
-build/afg_port/stamps/eco: build/afg_port/route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl $(PORT_BACKEND) FORCE
+build/afg_port/stamps/eco: build/afg_port/route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl \
+		flow/lib/eco_route.sh flow/lib/eco_route.tcl flow/lib/eco_free.tcl $(PORT_BACKEND) FORCE
 	$(call stamp)
 build/afg_port/eco.odb: build/afg_port/stamps/eco
-	rm -f build/afg_port/eco.odb build/afg_port/eco_swaps.txt
+	rm -f build/afg_port/eco.odb build/afg_port/eco_groute.odb build/afg_port/eco_swaps.txt
 	LEVEL=afg_port STAGE=route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/afg_port/extract_route.log
 	LEVEL=afg_port openroad -threads 8 -no_splash -exit flow/lib/eco.tcl 2>&1 | tee build/afg_port/eco.log
-	[ -f build/afg_port/eco.odb ] || LEVEL=afg_port $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 | tee build/afg_port/eco_apply.log
+	if [ -f build/afg_port/eco_groute.odb ]; then flow/lib/eco_route.sh afg_port; \
+	else LEVEL=afg_port $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 | tee build/afg_port/eco_apply.log; fi
 $(eval $(call openroad_stage,port,afg_port,final,build/afg_port/eco.odb,flow/lib/final.tcl,$(PORT_BACKEND),4))
 build/afg_port/final.def build/afg_port/final.v build/afg_port/final.spef: build/afg_port/final.odb
 
@@ -138,13 +140,15 @@ $(eval $(call openroad_stage,top,afg_top,groute,build/afg_top/cts.odb,flow/lib/g
 $(eval $(call openroad_stage,top,afg_top,route,build/afg_top/groute.odb,flow/lib/droute.tcl,$(TOP_BACKEND),8))
 .PHONY: top-eco
 top-eco: build/afg_top/eco.odb
-build/afg_top/stamps/eco: build/afg_top/route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl $(TOP_BACKEND) FORCE
+build/afg_top/stamps/eco: build/afg_top/route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl \
+		flow/lib/eco_route.sh flow/lib/eco_route.tcl flow/lib/eco_free.tcl $(TOP_BACKEND) FORCE
 	$(call stamp)
 build/afg_top/eco.odb: build/afg_top/stamps/eco
-	rm -f build/afg_top/eco.odb build/afg_top/eco_swaps.txt
+	rm -f build/afg_top/eco.odb build/afg_top/eco_groute.odb build/afg_top/eco_swaps.txt
 	LEVEL=afg_top STAGE=route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/afg_top/extract_route.log
 	LEVEL=afg_top openroad -threads 8 -no_splash -exit flow/lib/eco.tcl 2>&1 | tee build/afg_top/eco.log
-	[ -f build/afg_top/eco.odb ] || LEVEL=afg_top $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 | tee build/afg_top/eco_apply.log
+	if [ -f build/afg_top/eco_groute.odb ]; then flow/lib/eco_route.sh afg_top; \
+	else LEVEL=afg_top $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 | tee build/afg_top/eco_apply.log; fi
 $(eval $(call openroad_stage,top,afg_top,final,build/afg_top/eco.odb,flow/lib/final.tcl,$(TOP_BACKEND),4))
 build/afg_top/final.def build/afg_top/final.v build/afg_top/final.spef: build/afg_top/final.odb
 
@@ -195,8 +199,8 @@ SIGNOFF := signoff run -j 8
 ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function:
-	$(SIGNOFF) signoff/afg_port.toml --only lock,design,bench,mutants --out build/ci/afg_port.function
-	$(SIGNOFF) signoff/afg_top.toml --only lock,design,bench,mutants --out build/ci/afg_top.function
+	$(SIGNOFF) signoff/afg_port.toml --only lock,design,bench,coverage,mutants --out build/ci/afg_port.function
+	$(SIGNOFF) signoff/afg_top.toml --only lock,design,bench,coverage,mutants --out build/ci/afg_top.function
 
 ci-early: port-place top-synth
 	$(SIGNOFF) signoff/afg_port.toml --early build/afg_port/place.odb --out build/ci/afg_port.early

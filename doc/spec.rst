@@ -74,18 +74,27 @@ clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The constraints o
 Clock plan
 ~~~~~~~~~~
 
-``core_clk`` enters at the centre of the north edge. A designed H-tree runs along the north strip to the eight
-partitions, with equal wire and equal buffers on every branch. The partitions stand on a 142 um pitch (130 um wide and
-12 um apart), so the tree branches three times, at 284, 142 and 71 um from its root, and every leaf is 497 um of wire
-from the root (estimate at the first outline). Each leaf drives the partition's clock gate (``afg_icg``), which
-is placed in the strip directly above the partition's clock pin at the north centre of the partition. The power
-sequencer drives the gate's enable, and ``test_mode`` drives its test enable.
+``core_clk`` enters at the centre of the north edge. A designed H-tree runs along the north strip, 12 um over the
+partitions, to the eight partition clock pins, with equal wire and equal buffers on every branch. The pins stand on a
+137.28 um pitch (125.28 um partitions 12 um apart), so the tree branches three times, 274.56, 137.28 and 68.64 um
+from its root, with a repeater every 68.64 um: every tap is 480.48 um of wire and eight buffers from the root. Each
+tap drives the partition's clock gate (``afg_icg``), placed in the strip directly above the partition's clock pin at
+the north centre of the partition. The power sequencer drives the gate's enable, and ``test_mode`` drives its test
+enable. The register that drives each gate's enable is clocked from the gate's own tap, so that the enable meets
+the gate's early clock within the cycle.
 
-Each partition builds its own tree from its clock pin in its own flow. The top takes the partition's insertion delay
-from the partition's timing model. The top's registers above each partition (the export and request registers) hang
-from the same leaf ahead of the gate, so they keep running while the partition is off, and the top's tree is balanced
-so that they see the partition's registers with little skew. The rest of the top's core logic is clocked from the
-root at the centre, and ``host_clk`` has its own small tree at the centre.
+Each partition builds its own tree from its clock pin in its own flow, and its views carry the mean latency from the
+pin to its registers (about 200 ps at SS). The top's registers are clocked in branches:
+
+* a register that talks to one partition only (its slice and its sequencer bits) hangs from that partition's tap,
+  ahead of the gate, so it keeps running while the partition is off and shares the trunk down to the tap,
+* the registers over the middle four partitions (merge, share, configuration and the FIFOs' core sides) form one
+  branch on the root,
+* the rest join the branch of the nearest tap.
+
+The tree builder makes a tree under each branch head, and a chain of delay buffers ahead of the head then brings the
+mean arrival of the branch's registers to that of the partitions' registers at the slow corner, since the partitions'
+port budgets take the top's registers to be clocked with their own. ``host_clk`` has its own tree from its pin.
 
 Every macro input has a hold requirement of 50 ps in the typical-only view, which at the fast corner would cost up to
 five buffers an input. We schedule the macro clock pins early by up to that amount (useful skew) to remove most of
@@ -390,13 +399,13 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition core is about 130 x 225 um (estimate). Its macros take:
+The partition core is 125.28 x 225.18 um, sized by the flow for 54% from the synthesized cells. Its macros take:
 
 * four ``fakeram_256x128``, 16.72 x 84 um, 1,404.48 um2 each, 5,617.92 um2 together,
 * four ``fakeram7_64x256``, 33.25 x 46.8 um, 1,556.10 um2 each, 6,224.40 um2 together,
 
-which is 11,842 um2. With about 3,900 um2 of standard cells (estimate, 25,000 cells) the partition holds 15,742 um2
-on 29,250 um2, a utilization of 54%.
+which is 11,842 um2. The first estimate was about 3,900 um2 of standard cells (25,000 cells) on a core of about
+130 x 225 um. As placed, the 25,935 cells and the taps bring the total to 54.3% of the core.
 
 Every fakeram pin is on the macro's west edge on M4, so a macro is placed R0 or MY with its pins towards a logic
 channel. The macros stand in three columns:
@@ -407,7 +416,7 @@ channel. The macros stand in three columns:
 * east column: destination-port (north) and TTL (south) histogram macros, flush with the east edge, R0.
 
 The width is set by the macros and two logic channels. The columns take 16.72 + 33.25 + 16.72 = 66.69 um of the
-130 um, which leaves two channels of 31.7 um, about 30 um after the macro halos. Each channel carries two engines, one
+125.28 um, which leaves two channels of 29.3 um, about 25 um after the macro halos. Each channel carries two engines, one
 in its north half and one in its south half. The height is set by the centre column, 4 x 46.8 = 187.2 um, plus about
 38 um for the intake band along the south edge under the descriptor pins and the export unit along the north edge
 under the export pins. Cells fill only about a fifth of the area that the macros leave free (3,900 of 17,408 um2),
@@ -426,10 +435,26 @@ partition pins                                                         edge
 Die
 ~~~
 
-The die is a rectangle of about 1,140 x 285 um, near 4:1 (estimate, recomputed from the placed partition at RTL
-freeze). Its width is eight partitions of 130 um and seven gaps of 12 um, 1,124 um, plus about 8 um at each side. Its
-height is a partition of 225 um, a south strip of 6 um and a north strip of 40 um, 271 um, plus about 7 um at top and
-bottom.
+The outline follows from the routed partition at 54% utilization. The partition is 125.28 x 227.34 um (28,481
+um2), with a core of 125.28 x 225.18 um: its macros and 25,935 placed cells fill 54.3% of the core, and after the
+clock tree, hold repair and routing its 28,834 cells fill 56.6% (run 4 of the partition). The die is then
+
+* width: eight partitions of 125.28 um and nine channels of 12 um (seven between them and one at each side), 1,110.24 um,
+* height: a 6.21 um south strip, a partition of 227.34 um and a 40 um north strip, 273.78 um once rounded to whole rows,
+* area: 303,961.5 um2, a ratio of 4.06:1.
+
+=============================  ===========================  ===========================  ==================
+cells                          placed                       routed                       plan
+=============================  ===========================  ===========================  ==================
+one partition                  25,935                       28,834                       about 25,000
+eight partitions               207,480                      230,672                      about 200,000
+top level                      32,343                       see the run table            about 16,000
+all                            239,823                      see the run table            about 216,000
+=============================  ===========================  ===========================  ==================
+
+The partition count sits 4% over its plan as placed and 15% over once routed. The top is twice its plan, mostly the
+merge's candidate lists (about 16,400 cells in the trial synthesis) and the two host FIFOs, which are built of
+flip-flops.
 
 * The partitions stand in one row, port 0 in the west.
 * The south strip holds the descriptor buffers (VDD_AO) between the die edge and the partitions.

@@ -1,5 +1,7 @@
 include = ["signoff/afg_top.limits.toml", "signoff/afg_top.power.toml"]
 design = "designs/afg_top.json"
+# The top holds eight hardened partitions, and its drc and power runs take several times a block's.
+patience = 2
 
 [files]
 synth = "build/afg_top/synth.v"

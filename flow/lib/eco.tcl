@@ -50,15 +50,15 @@ foreach net [$block getNets] {
 }
 
 # repair
-# Setup is repaired by swaps within a cell's footprint only, since any other move needs new wires, and an
-# incremental detailed route of this database stopped on a pin without an access point (DRT-1231). Hold is
-# repaired only where it misses. Cells that were there before are locked while new and resized ones are
-# legalised.
+# Setup is repaired by swaps within a cell's footprint only, since any other move needs new wires. Slew and
+# hold are repaired only where they miss. Cells that were there before are locked while new and resized ones
+# are legalised.
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [footprint [$inst getMaster]] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 3 -repair_tns 100 -match_cell_footprint -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0
@@ -129,15 +129,6 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to reroute"
 global_route -end_incremental -allow_congestion -congestion_report_file build/$level/eco_congestion.rpt
 
-# A second detailed_route in one session starts from a broken state, so a stop on a pin without an access point
-# (DRT-1231) ends the stage: the nets of that cell need their wires removed in a new session.
-if {$changed > 0} {
-    detailed_route -droute_end_iter 64 -output_drc build/$level/eco_drc.rpt -verbose 1
-}
-
-report_cells
-report_corners
-report_checks -path_delay max -group_path_count 3 -scenes slow
-report_checks -path_delay min -group_path_count 3 -scenes fast
-
-save_stage $level eco
+# The detailed route runs in sessions of its own (flow/lib/eco_route.sh), since a second detailed_route in one
+# session starts from a broken state.
+save_stage $level eco_groute

@@ -1,0 +1,20 @@
+#!/usr/bin/env bash
+# Detailed route of an ECO. A route that stops on a pin without an access point (DRT-1231) leaves its session
+# broken, so the cell's nets lose their wires in a new session and the route runs again, at most four times.
+set -o pipefail
+level=$1
+for attempt in 1 2 3 4; do
+    log=build/$level/eco_route_$attempt.log
+    if LEVEL=$level openroad -threads 8 -no_splash -exit flow/lib/eco_route.tcl 2>&1 | tee "$log"; then
+        exit 0
+    fi
+    pin=$(grep -o 'Pin [^ ]* does not have access point' "$log" | tail -1 | cut -d' ' -f2)
+    if [[ -z $pin ]]; then
+        echo "eco: detailed route failed, see $log"
+        exit 1
+    fi
+    LEVEL=$level INSTANCE=${pin%/*} openroad -threads 4 -no_splash -exit flow/lib/eco_free.tcl 2>&1 \
+        | tee "build/$level/eco_free_$attempt.log" || exit 1
+done
+echo "eco: no clean route after four attempts"
+exit 1

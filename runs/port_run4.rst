@@ -1,0 +1,80 @@
+Partition run 4 and its sign-off S3
+===================================
+
+Run 4 rebuilt the partition from its power grid with the flow of commits 2ba45fc to 286fc35 (RTL of 7667cc3).
+S3 is the full sign-off of its final database, `signoff run signoff/afg_port.toml -j 8`, and passes every check
+but one.
+
+Power grid
+----------
+
+S2 missed the partition's 0.4% IR share with 0.52% on VDD and 0.88% on VSS. The worst cells sat at row ends
+beside macros: the M5 strap pair nearest such a row end straddled it, so it had no via stack down to the rails,
+and the cells hung up to 5 um of 18 nm rail away from the next stack (VSS: clkbuf_5_29_0 at 81.8 um, next stack
+at 86.7 um). The M5 straps now stand every 2.7 um for each rail instead of 5.4 um, at an offset of 0.4 um that
+puts a pair just inside each of the four row ends beside a macro.
+
+=============  ==================  ==================
+rail           S2 (5.4 um pitch)   S3 (2.7 um pitch)
+=============  ==================  ==================
+VDD            3.66 mV, 0.52%      2.03 mV, 0.29%
+VSS            6.14 mV, 0.88%      1.60 mV, 0.23%
+=============  ==================  ==================
+
+Stages
+------
+
+============================  ========  ============  ==============  ==============
+stage                         cells     utilization   setup SS (ps)   hold FF (ps)
+============================  ========  ============  ==============  ==============
+placement                     25,935    54.3%         +24.4           --
+scan                          26,012    55.5%         +13.5           --
+clock tree and repair         28,114    56.5%         +6.4            +5.9
+global route and repair       28,834    56.6%         +23.8           +11.9
+detailed route, extracted     28,834    56.6%         +2.5            +4.3
+ECO, extracted                28,834    56.6%         +9.2            +4.3
+============================  ========  ============  ==============  ==============
+
+Global route had no overflow (320,228 um); detailed route ended with no violation after five iterations.
+
+ECO
+---
+
+The first ECO stage extracted parasitics in the session that saved its database. Extraction drops the router's
+patches, and the first S3 attempt found 13,403 minimum-area markers on M2 and thousands of corner-spacing
+markers. It also found three opens, on the three nets of one NAND2 (_34594_) whose flavour the resizer had
+swapped: the resizer drops the wires of every net on a cell it changes, footprint or not. The stage now reads a
+SPEF written in a session of its own, repairs setup by swaps within a footprint only, and makes those swaps with
+swapMaster on the routed database in a new session. Here that was one swap, which took setup from +2.5 to
++9.2 ps with every wire kept.
+
+Sign-off S3
+-----------
+
+::
+
+    SIGNOFF FAIL afg_port (not signed off): 27 passed; failed: electrical
+    fail slew/func/SS: 25 pins over; worst place3185/A 0.3324 ns (at most 0.32)
+    fail slew/func/FF: 57 pins over; worst place3185/A 0.356 ns (at most 0.32)
+
+=========================  ===========================
+figure                     S3
+=========================  ===========================
+setup, func, SS            +9.2 ps
+hold, func, FF             +4.3 ps
+IR drop                    2.03 mV (0.29%)
+power, workload            78.8 mW, macros 56.4 mW
+cells                      28,834 (24,502 logic)
+clock latency, skew        229 ps, 53 ps (SS)
+mutants                    29 of 30, control 20 of 20
+lines, branches            95.5%, 96.9%
+=========================  ===========================
+
+The one miss is slew on net3189, an 86-load net from a BUFx10 over 30 um of the west channel: 332 ps at its far
+pins at SS against 320 ps, after global route had repaired it to the limit without margin. The ECO stage can now
+buffer it and reroute, but an incremental detailed route of this database stops on u_export.list2[154]_reg/SE
+without an access point (DRT-1231), and a second route in the same session starts broken (over a million
+markers). The reroute therefore runs in sessions of its own, freeing that cell's nets first
+(flow/lib/eco_route.sh); it was tried on a copy of the routed database and not yet on the signed-off one.
+
+Not checked here: flat timing with the top, which needs the top's final netlist.
