@@ -216,12 +216,12 @@ ci-floorplan: port-place
 # own checks
 # Each check also runs on its bad case in tests/cases, which must fail for the reason the check looks for.
 CHECKS := build/checks
-CLAMP_NETLIST ?= build/afg_top/synth.v
-.PHONY: checks check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-upf \
-	check-flat-timing check-levels check-ir-maps
+CLAMP_NETLIST ?= build/afg_top/final.v
+.PHONY: checks check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-mbist-top \
+	check-upf check-flat-timing check-levels check-ir-maps
 
-checks: check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-upf \
-	check-flat-timing check-levels check-ir-maps
+checks: check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-mbist-top \
+	check-upf check-flat-timing check-levels check-ir-maps
 
 check-fourstate:
 	mkdir -p $(CHECKS)
@@ -235,7 +235,7 @@ check-powercycle:
 	! tests/check_powercycle.sh tests/cases/powercycle_open_clamps.args > $(CHECKS)/powercycle_bad.log 2>&1
 	grep -q 'POWERCYCLE FAIL: always-on register .* unknown' $(CHECKS)/powercycle_bad.log
 
-check-clamps: $(CLAMP_NETLIST)
+check-clamps:
 	mkdir -p $(CHECKS)
 	tests/check_clamps.py $(CLAMP_NETLIST)
 	! tests/check_clamps.py $(CLAMP_NETLIST) tests/cases/clamps_bypass.sed > $(CHECKS)/clamps_bad.log 2>&1
@@ -293,3 +293,13 @@ check-ir-maps:
 	python3 tests/ir_maps.py build/signoff/afg_top/ir --nets VDD_AO,VDD_SW,VSS --out runs/ir/afg_top
 	! python3 tests/ir_maps.py tests/cases/ir_truncated --nets VDD,VSS --out $(CHECKS)/ir_bad > $(CHECKS)/ir_bad.log 2>&1
 	grep -q 'FAIL' $(CHECKS)/ir_bad.log
+
+# Memory BIST of the 64 macros on the top's final netlist with eight copies of the partition's; each bad case
+# puts a stuck-bit model into one partition.
+check-mbist-top:
+	mkdir -p $(CHECKS)
+	tests/check_mbist_top.sh
+	for case in fakeram_256x128_stuck:u_port5 fakeram7_64x256_stuck:u_port2; do \
+		! tests/check_mbist_top.sh tests/cases/$${case%:*}.v $${case#*:} > $(CHECKS)/mbist_top_$${case%:*}.log 2>&1 || exit 1; \
+		grep -q 'MBIST FAIL: mbist_fail = 1' $(CHECKS)/mbist_top_$${case%:*}.log || exit 1; \
+	done

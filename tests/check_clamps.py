@@ -120,6 +120,8 @@ def main():
         edited = out_dir / "netlist.v"
         with open(edited, "w") as copy:
             subprocess.run(["sed", "-f", sys.argv[2], str(netlist)], stdout=copy, check=True)
+        if subprocess.run(["cmp", "-s", str(netlist), str(edited)]).returncode == 0:
+            raise SystemExit(f"CLAMPS FAIL: {sys.argv[2]} changes nothing in {netlist}")
         netlist = edited
 
     design, libraries = read_netlist(netlist, out_dir)
