@@ -7,25 +7,27 @@ hard block, ``afg_top``, with eight instances of the port partition ``afg_port``
 switched rail VDD_SW and the rest on the always-on rail VDD_AO. The design is described in the *Specification of the
 attack fingerprint generator*, and its ports and registers in the *Interface of the attack fingerprint generator*.
 
-The block is not signed off, and no figure in these notes has been measured yet. Sizes and times marked as estimates
-come from hand calculation.
+The block is not signed off. Its first pass to GDS (top run T4, partition run 4) is described in the run
+records, and the figures there are measured; sizes and times marked as estimates in these notes come from hand
+calculation.
 
 Hand-off views
 --------------
 
-None of the views has been built yet. The Makefile will build them from the final routed databases of both levels.
+The Makefile builds the views from the final routed databases of both levels (``make top-backend``). None has
+been handed over yet, since neither level is signed off.
 
 ==================================  ===============================================================  ===================
 view                                contents                                                         status
 ==================================  ===============================================================  ===================
-GDS                                 ``afg_top`` with the eight partitions merged                     not yet delivered
-netlist                             Verilog of ``afg_top`` and ``afg_port``, scan inserted           not yet delivered
-UPF                                 VDD_SW and VDD_AO domains, supply ports, the clamp enable        not yet delivered
-LEF abstract                        outline, pins, routing blockages                                 not yet delivered
-Liberty                             one model per mode (``func``, ``shift``) and corner (SS, FF)     not yet delivered
-SPEF and SDC                        parasitics of the final routing, constraints per mode            not yet delivered
-pin order                           pin names, edges and order (summary below)                       not yet delivered
-IR maps                             static drop of VDD_SW and VDD_AO at the workload power           not yet delivered
+GDS                                 ``afg_top`` with the eight partitions merged                     built (T4)
+netlist                             Verilog of ``afg_top`` and ``afg_port``, scan inserted           built (T4)
+UPF                                 VDD_SW and VDD_AO domains, supply ports, the clamp enable        ``upf/afg_top.upf``
+LEF abstract                        outline, pins, routing blockages                                 partition only
+Liberty                             one model per mode (``func``, ``shift``) and corner (SS, FF)     partition, func
+SPEF and SDC                        parasitics of the final routing, constraints per mode            built (T4)
+pin order                           pin names, edges and order (summary below)                       in the spec
+IR maps                             static drop of VDD_SW and VDD_AO at the workload power           ``runs/ir``
 ==================================  ===============================================================  ===================
 
 Outline and pins

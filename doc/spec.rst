@@ -437,7 +437,7 @@ Die
 
 The outline follows from the routed partition at 54% utilization. The partition is 125.28 x 227.34 um (28,481
 um2), with a core of 125.28 x 225.18 um: its macros and 25,935 placed cells fill 54.3% of the core, and after the
-clock tree, hold repair and routing its 28,834 cells fill 56.6% (run 4 of the partition). The die is then
+clock tree, hold repair and routing its 28,837 cells fill 56.6% (run 4 of the partition). The die is then
 
 * width: eight partitions of 125.28 um and nine channels of 12 um (seven between them and one at each side), 1,110.24 um,
 * height: a 6.21 um south strip, a partition of 227.34 um and a 40 um north strip, 273.78 um once rounded to whole rows,
@@ -446,13 +446,14 @@ clock tree, hold repair and routing its 28,834 cells fill 56.6% (run 4 of the pa
 =============================  ===========================  ===========================  ==================
 cells                          placed                       routed                       plan
 =============================  ===========================  ===========================  ==================
-one partition                  25,935                       28,834                       about 25,000
-eight partitions               207,480                      230,672                      about 200,000
-top level                      32,343                       see the run table            about 16,000
-all                            239,823                      see the run table            about 216,000
+one partition                  25,935                       28,837                       about 25,000
+eight partitions               207,480                      230,696                      about 200,000
+top level                      32,343                       34,792                       about 16,000
+all                            239,823                      265,488                      about 216,000
 =============================  ===========================  ===========================  ==================
 
-The partition count sits 4% over its plan as placed and 15% over once routed. The top is twice its plan, mostly the
+The partition count sits 4% over its plan as placed and 15% over once routed, and the chip 23% over once routed
+(top run T4). The top is twice its plan, mostly the
 merge's candidate lists (about 16,400 cells in the trial synthesis) and the two host FIFOs, which are built of
 flip-flops.
 

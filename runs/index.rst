@@ -19,6 +19,7 @@ P5     afg_port    50e1b08      placement       +23.8       0         +5.9 (1)  
 P6     afg_port    9c1c22a      GDS, S1         -17.3       -0.03     -3.7      0         0 (1)  28,011 / 56.4%
 P7     afg_port    ce405c2      GDS, S2         -0.9        -0.001    +6.3      0         0 (1)  28,665 / 56.6%
 P8     afg_port    286fc35      GDS, S3         +9.2        0         +4.3      0         0 (1)  28,834 / 56.6%
+P9     afg_port    085db27      GDS, S4         -4.2        -0.006    +4.3      0         0 (1)  28,837 / 56.6%
 T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
                    commit
 T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
@@ -35,7 +36,7 @@ Records:
 - ``topk_depth.rst``: P3, P4 and P5, the choice of ``TOPK_DEPTH``.
 - ``top_first_placement.rst``: T1 to T3, the merge path, ``port_rst`` and the top's grid.
 - ``port_backend_signoff.rst``: P6 and P7 and their full sign-offs S1 and S2.
-- ``port_run4.rst``: P8, the denser partition grid, the ECO stage and the sign-off S3.
+- ``port_run4.rst``: P8 and P9, the denser partition grid, the ECO stage and the sign-offs S3 and S4.
 - ``bench_reset_budget.rst``: the host reset test that used up the signature wait budget.
 
 Function checks (``signoff run ... --only lock,design,bench,mutants``):

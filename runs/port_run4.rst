@@ -70,11 +70,25 @@ mutants                    29 of 30, control 20 of 20
 lines, branches            95.5%, 96.9%
 =========================  ===========================
 
-The one miss is slew on net3189, an 86-load net from a BUFx10 over 30 um of the west channel: 332 ps at its far
-pins at SS against 320 ps, after global route had repaired it to the limit without margin. The ECO stage can now
-buffer it and reroute, but an incremental detailed route of this database stops on u_export.list2[154]_reg/SE
-without an access point (DRT-1231), and a second route in the same session starts broken (over a million
-markers). The reroute therefore runs in sessions of its own, freeing that cell's nets first
-(flow/lib/eco_route.sh); it was tried on a copy of the routed database and not yet on the signed-off one.
+The one miss was slew on net3189, an 86-load net from a BUFx10 over 30 um of the west channel: 332 ps at its far
+pins at SS against 320 ps, after global route had repaired it to the limit without margin.
+
+Sign-off S4: the ECO's reroute
+------------------------------
+
+The ECO stage now runs repair_design on the extracted parasitics and reroutes in sessions of its own
+(flow/lib/eco_route.sh). It buffered the three nets over the limit and rerouted six nets. The first detailed
+route stopped on u_export.list2[154]_reg/SE without an access point (DRT-1231), so the second session freed that
+flop's five nets and routed clean. S4 then passes slew, and 26 checks in all, but misses setup:
+
+::
+
+    fail setup/func/SS: -0.004182 ns (at least 0), u_engine_dstport.forward_reg/QN to
+         u_engine_srcport.s1_smaller[13]_reg/D; 2 of 9692 endpoints miss, by 0.005499 ns in all
+
+The ECO repairs timing before it reroutes, so the new wires' delay was not seen. A swap round on the rerouted
+database would close it and is not in the stage yet. The electrical check also failed on its pending row, which
+S4 found stale; the row has gone. S4's other figures equal S3's: hold +4.3 ps, IR 2.03 mV (0.29%), power
+78.8 mW, 28,837 cells.
 
 Not checked here: flat timing with the top, which needs the top's final netlist.

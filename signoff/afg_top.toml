@@ -8,6 +8,62 @@ synth = "build/afg_top/synth.v"
 odb = "build/afg_top/final.odb"
 gds = "build/afg_top/afg_top.gds"
 
+# The configuration receiver keeps only the bits that some register takes, index[5:0] and value[16:0]. The
+# reserved field [47:32], index[7:6] and value[31:17] are ignored (interface, Configuration stream).
+[[allow]]
+what = "unread_input"
+names = [
+    "cfg_tdata[17]", "cfg_tdata[18]", "cfg_tdata[19]", "cfg_tdata[20]", "cfg_tdata[21]", "cfg_tdata[22]",
+    "cfg_tdata[23]", "cfg_tdata[24]", "cfg_tdata[25]", "cfg_tdata[26]", "cfg_tdata[27]", "cfg_tdata[28]",
+    "cfg_tdata[29]", "cfg_tdata[30]", "cfg_tdata[31]", "cfg_tdata[32]", "cfg_tdata[33]", "cfg_tdata[34]",
+    "cfg_tdata[35]", "cfg_tdata[36]", "cfg_tdata[37]", "cfg_tdata[38]", "cfg_tdata[39]", "cfg_tdata[40]",
+    "cfg_tdata[41]", "cfg_tdata[42]", "cfg_tdata[43]", "cfg_tdata[44]", "cfg_tdata[45]", "cfg_tdata[46]",
+    "cfg_tdata[47]", "cfg_tdata[54]", "cfg_tdata[55]"
+]
+reason = "reserved and unused bits of the configuration beat, which the receiver ignores by definition"
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_req"]
+to = ["u_pwr_seq.u_req_sync.stage1_reg"]
+reason = "the power manager's request is asynchronous and enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_fifo.rd_binary[2]_reg", "u_cfg_fifo.rd_gray[*]_reg", "u_cfg_fifo.u_wr_to_rd.d[*]_reg",
+        "u_sig_fifo.rd_binary[3]_reg", "u_sig_fifo.rd_gray[*]_reg", "u_sig_fifo.u_wr_to_rd.d[*]_reg"]
+reason = "Gray-coded FIFO pointers, each bit into a two-flop synchronizer; synthesis merges a pointer's top binary bit with its equal Gray bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n"]
+to = ["u_host_rst_sync.stage1_reg"]
+reason = "asynchronous host reset into its own domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.stage1_reg", "u_core_rst_to_host.stage1_reg"]
+reason = "asynchronous core reset into the synchronizers of both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_link_reset_reg", "host_reset_reg"]
+reason = "each side's reset into the other side's synchronizer, so that both FIFOs empty together"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_fifo.storage[*]_reg", "u_sig_fifo.storage[*]_reg"]
+reason = "FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "with scan_en low the partitions' scan inputs reach only deselected scan-flop inputs, so they are static in functional mode"
+
 # The top's own chains are stitched after placement, like the partition's; scan_out[35:32] is tied low in the RTL.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
