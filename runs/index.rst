@@ -24,11 +24,14 @@ T1     afg_top     before RTL   placement       -273.9      -171.6    --        
                    commit
 T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
 T3     afg_top     e8191f7 (3)  placement       -37.7       -0.14     --        --        --     32,368 / 77.2% (2)
+T4     afg_top     286fc35 (5)  GDS             -128.4      -0.79     -31.5     0         0      34,792 / 77.5% (2)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
 (1) P5: hold with ideal clocks, before any hold repair. P6: the router's violations; the sign-off's drc passes.
 (2) The partitions count as macros in the top's utilization.
 (3) The RTL of e8191f7 but for the clock-crossing FIFO's write, which that commit rewrote with the same function.
+(5) RTL of 7667cc3; flow and constraints of 2ba45fc to 286fc35, timing from the routed database extracted
+    (flow), with the ECO stopped. TNS is flat timing's at SS.
 
 Records:
 
@@ -36,6 +39,7 @@ Records:
 - ``topk_depth.rst``: P3, P4 and P5, the choice of ``TOPK_DEPTH``.
 - ``top_first_placement.rst``: T1 to T3, the merge path, ``port_rst`` and the top's grid.
 - ``port_backend_signoff.rst``: P6 and P7 and their full sign-offs S1 and S2.
+- ``top_backend.rst``: T4, the top's first pass to GDS and its first full sign-off.
 - ``port_run4.rst``: P8 and P9, the denser partition grid, the ECO stage and the sign-offs S3 and S4.
 - ``bench_reset_budget.rst``: the host reset test that used up the signature wait budget.
 

@@ -4,44 +4,46 @@ The attack fingerprint generator of a 3.2 Tb/s DDoS scrubbing ASIC, in ASAP7 at 
 partitions (`afg_port`, on the switched rail VDD_SW) count the header descriptors of one 400 Gb/s port each in
 histograms and top-k tables held in eight SRAM macros. The always-on top level (`afg_top`, on VDD_AO) merges the
 eight ports' tables once an epoch, tests each value's share of a destination's traffic against the host's
-profiles and sends signatures on an AXI4-Stream. In all the block is about 240,000 cells and 64 macros.
+profiles and sends signatures on an AXI4-Stream. In all the block is about 265,000 cells and 64 macros.
 
-![Placed top level: eight partitions along the south edge, top logic in the north strip](runs/afg_top_place.png)
+![Routed top level: eight partitions along the south edge, top logic and clock trunk in the north strip](runs/afg_top_final.png)
 
-The design is **not signed off**. Both levels are placed at full size. The partition is routed to GDS and has had
-two full sign-off runs. In the latest (S2) every check passes but two: setup misses by 0.9 ps on one endpoint,
-and the static IR drop is 0.52% and 0.88% against the partition's 0.4% share. The top level is not yet past
-placement.
+The design is **not signed off**. Both levels are routed to GDS. The partition's latest sign-off (S4) passes
+every check but setup, which misses by 4.2 ps on two endpoints. The top's first pass (T4) ends with setup -128 ps on
+one saturating counter and hold -31.5 ps at FF, which its ECO had repaired before the ECO's reroute was stopped
+for time. The top's first full sign-off is recorded in `runs/top_backend.rst`.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, routed and extracted, partition | setup and hold at SS and FF | setup -0.9 ps, hold +6.3 ps (sign-off) | S2, ce405c2 |
-| core clock at SS, placed, partition | 800 ps | WNS +23.8 ps, TNS 0 | P5, 50e1b08 |
-| core clock at SS, placed, top | 800 ps | WNS -37.7 ps, TNS -0.14 ns | T3, e8191f7 |
-| partition cells (placed) | about 25,000 | 26,009 (`TOPK_DEPTH` 7) | P5, 50e1b08 |
-| top cells (placed) | about 16,000 | 32,368 | T3, e8191f7 |
-| all cells, 8 partitions and top | about 216,000 | 240,440 | P5 and T3 |
-| partition utilization | 54% | 54.3% placed | P5, 50e1b08 |
-| die outline | near 4:1 | 1,110.24 x 273.78 um (4.06:1) | T3, e8191f7 |
-| partition spacing | at most 12 um | 12 um | T3, e8191f7 |
-| SLVT share | at most 25% | partition 14.5%, top 7.6% placed | P5, T3 |
-| descriptors per 1,000 cycles, lowest port | at least 476 | 476 | bench `test=workload`, e8191f7 |
-| descriptors lost at line rate | 0 | 0 | bench `test=workload`, e8191f7 |
+| core clock, partition, routed | setup and hold at SS and FF | setup -4.2 ps (2 endpoints), hold +4.3 ps | S4 |
+| core clock, partition, before the reroute ECO | | setup +9.2 ps, hold +4.3 ps | S3 |
+| core clock, top, routed | setup and hold at SS and FF | setup -128.4 ps, hold -31.5 ps (sign-off) | T4 |
+| flat timing, top with 8 partitions | setup and hold | setup -128.4 ps (SS), hold -43.9 ps (FF) | T4, own check |
+| partition cells, placed / routed | about 25,000 | 25,935 / 28,837 (`TOPK_DEPTH` 7) | P9 |
+| top cells, placed / routed | about 16,000 | 32,343 / 34,792 | T4 |
+| all cells, routed | about 216,000 | 265,488 | T4, P9 |
+| partition utilization | 54% | 54.3% placed, 56.6% routed | P9 |
+| die outline | near 4:1 | 1,110.24 x 273.78 um, 303,961.5 um2 (4.06:1) | T4 |
+| SLVT share by count | at most 25% | partition 16.8%, top 12.7%, all 16.3% | T4, P9 |
+| static IR, partition share | 0.4% | 0.29% VDD, 0.23% VSS | S4 |
+| static IR, top share | 2.0% | not reported at this landing | T4 |
+| partition DRC, LVS, routing | no marker beyond a stock block's | pass | S4 |
+| top LVS, grid, placement, macros | | pass (DRC and routing not reported at this landing) | T4 |
+| partition power, workload | | 78.8 mW, macros 56.4 mW | S4 |
+| descriptors per 1,000 cycles, lowest port / lost | at least 476 / 0 | 476 / 0 | bench `test=workload` |
 | `TOPK_DEPTH` | 6 to 8, planned 8 | 7 | `runs/topk_depth.rst` |
-| static IR, partition share | 0.4% at workload power | 0.52% VDD, 0.88% VSS (sign-off) | S2, ce405c2 |
-| static IR, top share | 2.0% at workload power | not run | |
-| partition DRC and LVS | no marker beyond a stock block's | pass (sign-off) | S2, ce405c2 |
-| partition routing | no violation | 0 | S2, ce405c2 |
-| partition clock slew and port skew | 60 ps at TT, 5% or 30 ps | pass (sign-off) | S2, ce405c2 |
-| partition power, workload | | 78.7 mW, macros 56.4 mW (sign-off) | S2, ce405c2 |
-| mutants caught, partition / top | 26 of 30 | 29 / 25 | M1b, M2 |
-| RTL coverage, lines and branches | 90% | pass at both levels (sign-off) | S2 and the top's function run |
-| clamp check, power-cycle simulation | pass | pass on the top's synthesized netlist and RTL (own checks) | 9c1c22a |
+| mutants caught, partition / top | 26 of 30 | 29 / 27 | S4, M3 |
+| RTL coverage, lines and branches | 90% | partition 95.5% and 96.9%, top 97.2% and 96.6% | S4, M3 |
 
-Placed timing is at the SS corner with ideal clocks and parasitics estimated from placement. Figures from the
-sign-off's own runs are in `runs/` when they exist.
+Timing is at the SS corner for setup and FF for hold, with the sign-off's parasitics unless a row says placed.
+Each run is described in `runs/`, and `runs/index.rst` names its commit.
+
+## RTL freeze
+
+The RTL is frozen at commit 7667cc3: `rtl/` has not changed since, and the runs above are of that RTL. A later
+RTL change needs a reason from a report, a review or a failing test. Coverage runs in CI from the freeze on.
 
 ## Using it
 
@@ -51,14 +53,35 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks with mutants at both levels, the partition through global placement, the early sign-off checks of both levels, and the floorplan check (`.ci/run` calls it) |
-| `make port-place`, `make top-place` | a level through global placement |
-| `make port-backend` | the partition through scan, clock tree, routing and GDS, and its views for the top |
-| `make flow` | every stage that the flow has |
-| `signoff run signoff/afg_port.toml` | the partition's full sign-off (then `signoff/afg_top.toml`) |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the partition through global placement, the early sign-off checks of both levels, and the floorplan check (`.ci/run` calls it) |
+| `make port-backend` | the partition from synthesis through scan, clock tree, routing, ECO and GDS, and its views for the top |
+| `make top-backend` | the top from synthesis to GDS on the partition's views, and the bump feed points for sign-off |
+| `make signoff` | both levels to GDS, `signoff run` on `afg_port` and then `afg_top`, and the own checks |
+| `make checks` | the own checks below, each on its input and on its bad case |
 
 A stage is redone when the content of its inputs changes, not their dates. `build/` is a link to a folder
-outside the checkout. `make ci` took 12 minutes from a clean clone with an empty HOME on this machine.
+outside the checkout. `make ci` took 13 minutes from a clean clone with an empty HOME on this machine (before
+coverage joined it); the partition takes about 45 minutes to GDS and the top about 90 on 8 threads.
+
+## Own checks
+
+| check | what it runs | input | result |
+|---|---|---|---|
+| four-state reset | Icarus, no control output unknown after reset | RTL | pass |
+| power cycle | partition outputs unknown while off, then no always-on register or output unknown | RTL | pass |
+| clamps | every VDD_SW output into always-on logic passes its clamp | top `final.v` | pass |
+| scan flush, partition | the four chains | partition `final.v` | pass |
+| scan flush, chip | all 36 chains through the top and eight partition copies (Verilator) | both `final.v` | pass |
+| memory BIST, partition | March C- on the eight macros (Icarus) | partition `final.v` | pass |
+| memory BIST, chip | all 64 macros, each word and bit exercised (Verilator) | both `final.v` | pass |
+| UPF | every name of `upf/afg_top.upf` against the netlist and the grid | top `synth.v` | pass |
+| flat timing | `sta` on both netlists and SPEFs, func and shift at SS and FF | both `final.v` | fail: setup -128.4 ps, hold -43.9 ps (T4) |
+| levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass |
+| IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` | sign-off outputs | partition (S4) drawn; top not yet |
+| floorplan | the partition's macro, pin and halo rules | partition `place.odb` | pass (in CI) |
+
+Each check fails on a missing tool or file, a crash, a time-out or a missing result line, and `make checks` runs
+each on its bad case in `tests/cases/` and requires the failure it looks for.
 
 ## Layout of the repository
 
@@ -67,32 +90,42 @@ outside the checkout. `make ci` took 12 minutes from a clean clone with an empty
 | `rtl/` | Verilog, one module per file |
 | `tb/` | the top-level testbench and the project's models of the two macros |
 | `model/` | the reference model (`python3 model/afg_model.py --selftest`) |
-| `constraints/` | SDC by level and mode |
-| `flow/` | the Tcl flow library and each level's setup, floorplan, grid, clock and ECO scripts |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `constraints/` | SDC by level and mode, and the flow's own constraints |
+| `upf/` | the top's power intent |
+| `flow/` | the Tcl flow: shared stages in `flow/lib`, each level's setup, floorplan, grid, scan and clock scripts |
+| `signoff/` | sign-off configuration, locked limits, the generated bump feed points and the list of open items |
 | `tests/` | the project's own checks and their bad cases |
 | `doc/` | specification, interface, design review and integration notes |
-| `runs/` | the run table and the record of each run that decided something |
+| `runs/` | the run table, the record of each run that decided something, layout pictures and IR maps |
 
 ## Closed and open
 
 Closed:
-- Specification, interface and design review table (findings R1 to R11 and the second review's S1 to S4).
-- RTL of both levels at full size, and the bench: twelve runs, all passing.
-- `TOPK_DEPTH` set to 7 from the placed partition counts.
-- Both levels placed within 40 ps of the period at the slow corner.
-- The partition through scan, clock tree, routing and GDS; its sign-off passes every check but slack (0.9 ps)
-  and IR drop, among them gate simulation, mutants, coverage, equivalence, crossings, clocks, DRC and LVS.
-- Own checks: four-state reset simulation, power-cycle simulation, clamp check, scan flush through the
-  partition's four chains and memory BIST on its netlist, each seen to fail on its bad case.
+- Specification, interface and design review table (findings R1 to R11 and S1 to S4), the outline and cell
+  counts from the routed partition, and the clock tree as built.
+- RTL of both levels at full size, frozen at 7667cc3; the bench's twelve runs pass, and coverage passes at
+  both levels.
+- Mutants: partition 29 of 30, top 27 of 30 (bar 26).
+- The partition through scan, clock tree, routing, ECO and GDS, signed off in S3 and S4: every check passes but
+  one in each (slew in S3, fixed by the ECO's reroute; setup -4.2 ps in S4), among them IR (0.29%), DRC, LVS,
+  routing, gate simulation, equivalence, crossings and clocks.
+- The top through scan (four chains by domain), the designed H-tree, routing and GDS with the eight partitions
+  merged (T4), and its first full sign-off.
+- The UPF and every own check listed above, each seen to fail on its bad case; `make signoff` builds both levels
+  and signs them off.
 
 Open (each with its figure in `signoff/pending`):
-- The partition's sign-off misses: setup -0.9 ps on one export-bus endpoint (no ECO stage yet), and IR drop
-  0.52% and 0.88% against its 0.4% share (the grid's straps are too thin).
-- The top's mutants: 25 of 30 caught against 26.
-- The top level is twice its planned size (32,368 cells against 16,000), and its placed WNS of -37.7 ps is not
-  a stable margin.
-- The top level's scan, clock tree, routing and GDS, and its sign-off.
-- Own checks not written yet: flat timing across the levels, SLVT share as a script, clock skew and insertion
-  delay across the levels, memory BIST and scan on the top's final netlist, IR maps of both rails.
-- RTL freeze is not declared, and the die outline is not yet stated from a routed partition.
+- The partition's setup of -4.2 ps on two endpoints in S4: the ECO reroutes after its timing repair, and a swap
+  round on the rerouted database is not in the stage yet.
+- The top's timing: setup -128.4 ps at SS on the 32-bit malformed-packet counter, which synthesis maps as a
+  ripple of OR4 gates (a synthesis setting, not yet tried), and hold -31.5 ps at FF on 124 endpoints, which the
+  stopped ECO had repaired with 208 buffers.
+- The top's remaining sign-off items in `signoff/pending`, among them the crossings entries written after T4.
+- Flat timing: setup -128.4 ps at SS (the same counter) and hold -43.9 ps at FF (a scan link in the host chain),
+  and the partitions' registers see the clock 6 to 67 ps before their slices' (the balance used the views'
+  latency and the flow's parasitics).
+- The top is twice its planned size (34,792 routed cells against 16,000), and the chip 23% over its 216,000.
+- The partition's timing views for the shift mode are not written (the top reads the func views in both modes).
+- T4 was placed and clocked with the partition views from before the partition's last ECO and with the
+  constraints before 286fc35, so `make` rebuilds the top from its floorplan; T4's sign-off reads the committed
+  constraints and views.
