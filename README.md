@@ -30,7 +30,8 @@ for time. The top's first full sign-off is recorded in `runs/top_backend.rst`.
 | static IR, partition share | 0.4% | 0.29% VDD, 0.23% VSS | S4 |
 | static IR, top share | 2.0% | not reported at this landing | T4 |
 | partition DRC, LVS, routing | no marker beyond a stock block's | pass | S4 |
-| top LVS, grid, placement, macros | | pass (DRC and routing not reported at this landing) | T4 |
+| top DRC, LVS, grid, placement, macros | | pass (routing not reported at this landing) | T4 |
+| top clock-pin slew | 60 ps at TT | 173 ps on 117 of 5,644 pins | T4 |
 | partition power, workload | | 78.8 mW, macros 56.4 mW | S4 |
 | descriptors per 1,000 cycles, lowest port / lost | at least 476 / 0 | 476 / 0 | bench `test=workload` |
 | `TOPK_DEPTH` | 6 to 8, planned 8 | 7 | `runs/topk_depth.rst` |
@@ -120,7 +121,9 @@ Open (each with its figure in `signoff/pending`):
 - The top's timing: setup -128.4 ps at SS on the 32-bit malformed-packet counter, which synthesis maps as a
   ripple of OR4 gates (a synthesis setting, not yet tried), and hold -31.5 ps at FF on 124 endpoints, which the
   stopped ECO had repaired with 208 buffers.
-- The top's remaining sign-off items in `signoff/pending`, among them the crossings entries written after T4.
+- The top's clock-pin slew (173 ps at TT on 117 pins against 60 ps), and its remaining sign-off items in
+  `signoff/pending`, among them the crossings entries written after T4 and the IR and routing checks, which had
+  not reported when this landed.
 - Flat timing: setup -128.4 ps at SS (the same counter) and hold -43.9 ps at FF (a scan link in the host chain),
   and the partitions' registers see the clock 6 to 67 ps before their slices' (the balance used the views'
   latency and the flow's parasitics).
