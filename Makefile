@@ -40,6 +40,22 @@ build/$(2)/$(3).odb: build/$(2)/stamps/$(3)
 	LEVEL=$(2) openroad -threads $(7) -no_splash -exit $(5) 2>&1 | tee build/$(2)/$(3).log
 endef
 
+# The ECO of a level: $(call eco_stage,target prefix,level,other inputs). The routed database is extracted in a
+# session of its own; flavour swaps alone are made on it by eco_apply.tcl, and other changes are rerouted.
+define eco_stage
+.PHONY: $(1)-eco
+$(1)-eco: build/$(2)/eco.odb
+build/$(2)/stamps/eco: build/$(2)/route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl \
+		flow/lib/eco_route.sh flow/lib/eco_route.tcl flow/lib/eco_free.tcl $(3) FORCE
+	$$(call stamp)
+build/$(2)/eco.odb: build/$(2)/stamps/eco
+	rm -f build/$(2)/eco.odb build/$(2)/eco_groute.odb build/$(2)/eco_swaps.txt
+	LEVEL=$(2) STAGE=route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/$(2)/extract_route.log
+	LEVEL=$(2) openroad -threads 8 -no_splash -exit flow/lib/eco.tcl 2>&1 | tee build/$(2)/eco.log
+	if [ -f build/$(2)/eco_groute.odb ]; then flow/lib/eco_route.sh $(2); \
+	else LEVEL=$(2) $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 | tee build/$(2)/eco_apply.log; fi
+endef
+
 # The run-time technology file names its LEFs by absolute path: KLayout reads them from the DEF's folder,
 # and a GDS streamed with a missing LEF loses its vias with a warning only. The fakerams have no layout.
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
@@ -81,17 +97,7 @@ $(eval $(call openroad_stage,port,afg_port,scan,build/afg_port/place.odb,flow/af
 $(eval $(call openroad_stage,port,afg_port,cts,build/afg_port/scan.odb,flow/afg_port/clock.tcl,$(PORT_BACKEND),8))
 $(eval $(call openroad_stage,port,afg_port,groute,build/afg_port/cts.odb,flow/lib/groute.tcl,$(PORT_BACKEND),8))
 $(eval $(call openroad_stage,port,afg_port,route,build/afg_port/groute.odb,flow/lib/droute.tcl,$(PORT_BACKEND),8))
-.PHONY: port-eco
-port-eco: build/afg_port/eco.odb
-build/afg_port/stamps/eco: build/afg_port/route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl \
-		flow/lib/eco_route.sh flow/lib/eco_route.tcl flow/lib/eco_free.tcl $(PORT_BACKEND) FORCE
-	$(call stamp)
-build/afg_port/eco.odb: build/afg_port/stamps/eco
-	rm -f build/afg_port/eco.odb build/afg_port/eco_groute.odb build/afg_port/eco_swaps.txt
-	LEVEL=afg_port STAGE=route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/afg_port/extract_route.log
-	LEVEL=afg_port openroad -threads 8 -no_splash -exit flow/lib/eco.tcl 2>&1 | tee build/afg_port/eco.log
-	if [ -f build/afg_port/eco_groute.odb ]; then flow/lib/eco_route.sh afg_port; \
-	else LEVEL=afg_port $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 | tee build/afg_port/eco_apply.log; fi
+$(eval $(call eco_stage,port,afg_port,$(PORT_BACKEND)))
 $(eval $(call openroad_stage,port,afg_port,final,build/afg_port/eco.odb,flow/lib/final.tcl,$(PORT_BACKEND),4))
 build/afg_port/final.def build/afg_port/final.v build/afg_port/final.spef: build/afg_port/final.odb
 
@@ -138,17 +144,7 @@ $(eval $(call openroad_stage,top,afg_top,scan,build/afg_top/place.odb,flow/afg_t
 $(eval $(call openroad_stage,top,afg_top,cts,build/afg_top/scan.odb,flow/afg_top/clock.tcl,$(TOP_BACKEND) build/afg_port/afg_port_SS.latency,8))
 $(eval $(call openroad_stage,top,afg_top,groute,build/afg_top/cts.odb,flow/lib/groute.tcl,$(TOP_BACKEND),8))
 $(eval $(call openroad_stage,top,afg_top,route,build/afg_top/groute.odb,flow/lib/droute.tcl,$(TOP_BACKEND),8))
-.PHONY: top-eco
-top-eco: build/afg_top/eco.odb
-build/afg_top/stamps/eco: build/afg_top/route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl \
-		flow/lib/eco_route.sh flow/lib/eco_route.tcl flow/lib/eco_free.tcl $(TOP_BACKEND) FORCE
-	$(call stamp)
-build/afg_top/eco.odb: build/afg_top/stamps/eco
-	rm -f build/afg_top/eco.odb build/afg_top/eco_groute.odb build/afg_top/eco_swaps.txt
-	LEVEL=afg_top STAGE=route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/afg_top/extract_route.log
-	LEVEL=afg_top openroad -threads 8 -no_splash -exit flow/lib/eco.tcl 2>&1 | tee build/afg_top/eco.log
-	if [ -f build/afg_top/eco_groute.odb ]; then flow/lib/eco_route.sh afg_top; \
-	else LEVEL=afg_top $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 | tee build/afg_top/eco_apply.log; fi
+$(eval $(call eco_stage,top,afg_top,$(TOP_BACKEND)))
 $(eval $(call openroad_stage,top,afg_top,final,build/afg_top/eco.odb,flow/lib/final.tcl,$(TOP_BACKEND),4))
 build/afg_top/final.def build/afg_top/final.v build/afg_top/final.spef: build/afg_top/final.odb
 

@@ -125,28 +125,7 @@ print(f"{top_flops} top scan flops, {ports} partitions of {port_flops}")
 EOF
 
 # cell models
-# Verilator cannot run the kit's Verilog models, whose flops take their inputs from timing checks, so the models
-# come from the kit's Liberty. Yosys leaves out the clock gates there, which get the latch model below.
-libraries=()
-for file in AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz OA_RVT_TT_nldm_211120.lib.gz \
-        SIMPLE_RVT_TT_nldm_211120.lib.gz SEQ_RVT_TT_nldm_220123.lib; do
-    library=$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_$file
-    [[ -f $library ]] || fail "no kit Liberty $library"
-    libraries+=("$library")
-done
-script="read_liberty -ignore_miss_func ${libraries[*]}; write_verilog -noattr $out/sim/cells.v"
-timeout 600 yosys -q -l "$out/cells.log" -p "$script" > /dev/null 2>&1 || fail "cell models, see $out/cells.log"
-for cell in $(grep -ohE '^ ICG\w*_ASAP7_75t_R ' "$out/sim/top.v" "$out/sim/port.v" | sort -u); do
-    sed "s/CELL/$cell/" <<'MODEL'
-module CELL (output GCLK, input ENA, input SE, input CLK);
-  reg open;
-  always @(*)
-    if (!CLK)
-      open = ENA | SE;
-  assign GCLK = CLK & open;
-endmodule
-MODEL
-done > "$out/sim/clock_gates.v"
+tests/chip_cells.sh "$out/sim" "$out/cells.log" > "$out/cells.out" 2>&1 || fail "cell models: $(cat "$out/cells.out")"
 
 # Verilator on three threads. The C++ is built by one job, because parallel jobs of the hierarchical build make
 # the partition's library twice at once and corrupt it, and without optimization, which halves the build.
