@@ -68,7 +68,7 @@ Sign-off
 `signoff run signoff/afg_top.toml -j 8` on T4, with the partition's S4 run in build/signoff/afg_port. The
 configuration then had neither the [[allow]] for the configuration beat's unused bits nor the [[crossing]]
 entries, which were written from this run's findings. Results as far as the run had come when this record
-was written (about 65 minutes in; the IR and routing checks were still going):
+was written (about 75 minutes in; the routing check was still going):
 
 =============  ==========  =====================================================================================
 check          result      figure or finding
@@ -95,11 +95,13 @@ sdc            pass
 constrained    pass        the asynchronous ports timed by set_max_delay alone
 exceptions     pass
 clocks         open        clock-pin slew 173 ps at TT against 60 on 117 of 5,644 pins; port skew passes
+ir             open        VDD_SW 2.33% (16.3 mV at u_port2), VSS 2.06% (14.4 mV at u_port6), VDD_AO 1.97%
 =============  ==========  =====================================================================================
 
 The rows of signoff/pending for the checks that passed were removed afterwards; those still marked open carry
-this run's figures. Routing, IR, levels and record had not reported when this was written, and their pending rows
-still describe the state before T4.
+this run's figures. Routing, levels and record had not reported when this was written. The drop maps of the three rails are in
+runs/ir/afg_top. The VDD_SW map holds one point a partition, since the partitions are blocks at this level;
+VDD_AO peaks at a branch clock buffer in the channel between ports 3 and 4, about 160 um below the nearest VDD_AO bump.
 
 Flat timing (own check, tests/check_flat_timing.sh on both final netlists and SPEFs) fails in all four
 sessions: setup -128.4 ps at SS (the counter), hold -43.9 ps at FF on a scan link of the host chain

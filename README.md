@@ -28,7 +28,7 @@ for time. The top's first full sign-off is recorded in `runs/top_backend.rst`.
 | die outline | near 4:1 | 1,110.24 x 273.78 um, 303,961.5 um2 (4.06:1) | T4 |
 | SLVT share by count | at most 25% | partition 16.8%, top 12.7%, all 16.3% | T4, P9 |
 | static IR, partition share | 0.4% | 0.29% VDD, 0.23% VSS | S4 |
-| static IR, top share | 2.0% | not reported at this landing | T4 |
+| static IR, top share | 2.0% | VDD_SW 2.33%, VSS 2.06%, VDD_AO 1.97% | T4 |
 | partition DRC, LVS, routing | no marker beyond a stock block's | pass | S4 |
 | top DRC, LVS, grid, placement, macros | | pass (routing not reported at this landing) | T4 |
 | top clock-pin slew | 60 ps at TT | 173 ps on 117 of 5,644 pins | T4 |
@@ -78,7 +78,7 @@ coverage joined it); the partition takes about 45 minutes to GDS and the top abo
 | UPF | every name of `upf/afg_top.upf` against the netlist and the grid | top `synth.v` | pass |
 | flat timing | `sta` on both netlists and SPEFs, func and shift at SS and FF | both `final.v` | fail: setup -128.4 ps, hold -43.9 ps (T4) |
 | levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass |
-| IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` | sign-off outputs | partition (S4) drawn; top not yet |
+| IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` | sign-off outputs | pass (S4, T4) |
 | floorplan | the partition's macro, pin and halo rules | partition `place.odb` | pass (in CI) |
 
 Each check fails on a missing tool or file, a crash, a time-out or a missing result line, and `make checks` runs
@@ -122,8 +122,8 @@ Open (each with its figure in `signoff/pending`):
   ripple of OR4 gates (a synthesis setting, not yet tried), and hold -31.5 ps at FF on 124 endpoints, which the
   stopped ECO had repaired with 208 buffers.
 - The top's clock-pin slew (173 ps at TT on 117 pins against 60 ps), and its remaining sign-off items in
-  `signoff/pending`, among them the crossings entries written after T4 and the IR and routing checks, which had
-  not reported when this landed.
+  `signoff/pending`, among them the top's IR drop (2.33% on VDD_SW and 2.06% on VSS against 2.0%), the crossings
+  entries written after T4, and the routing check, which had not reported when this landed.
 - Flat timing: setup -128.4 ps at SS (the same counter) and hold -43.9 ps at FF (a scan link in the host chain),
   and the partitions' registers see the clock 6 to 67 ps before their slices' (the balance used the views'
   latency and the flow's parasitics).
