@@ -67,8 +67,8 @@ Sign-off
 
 `signoff run signoff/afg_top.toml -j 8` on T4, with the partition's S4 run in build/signoff/afg_port. The
 configuration then had neither the [[allow]] for the configuration beat's unused bits nor the [[crossing]]
-entries, which were written from this run's findings. Results as far as the run had come when this record
-was written (about 75 minutes in; the routing check was still going):
+entries, which were written from this run's findings. It took 79 minutes and ended SIGNOFF FAIL: every check
+that failed did so on a pending row that the run had made stale, and the open ones stand below.
 
 =============  ==========  =====================================================================================
 check          result      figure or finding
@@ -89,17 +89,21 @@ parasitics     pass
 corners        pass
 electrical     open        slew over 320 ps on 24 pins at SS, worst 403 ps
 slack          open        setup -128.4 ps (37 endpoints), hold -31.5 ps at FF (124), -19.5 ps at TT (47)
-power          pass        each partition counts with the 78.78 mW of its own run
+power          pass        654.8 mW in all; each partition counts with the 78.78 mW of its own run
 drc            pass        628 of 3,136 windows; markers only in the rules that stock blocks break too
 sdc            pass
 constrained    pass        the asynchronous ports timed by set_max_delay alone
 exceptions     pass
 clocks         open        clock-pin slew 173 ps at TT against 60 on 117 of 5,644 pins; port skew passes
 ir             open        VDD_SW 2.33% (16.3 mV at u_port2), VSS 2.06% (14.4 mV at u_port6), VDD_AO 1.97%
+routing        pass        no marker, open or short
+levels         open        the partition's S4 says FAIL
+record         open        no row in runs/signoff.csv until the rest passes
 =============  ==========  =====================================================================================
 
 The rows of signoff/pending for the checks that passed were removed afterwards; those still marked open carry
-this run's figures. Routing, levels and record had not reported when this was written. The drop maps of the three rails are in
+this run's figures. The chip's workload power is 654.8 mW, and the top's registers see a mean clock latency of 648 ps at SS.
+The drop maps of the three rails are in
 runs/ir/afg_top. The VDD_SW map holds one point a partition, since the partitions are blocks at this level;
 VDD_AO peaks at a branch clock buffer in the channel between ports 3 and 4, about 160 um below the nearest VDD_AO bump.
 

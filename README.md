@@ -30,7 +30,8 @@ for time. The top's first full sign-off is recorded in `runs/top_backend.rst`.
 | static IR, partition share | 0.4% | 0.29% VDD, 0.23% VSS | S4 |
 | static IR, top share | 2.0% | VDD_SW 2.33%, VSS 2.06%, VDD_AO 1.97% | T4 |
 | partition DRC, LVS, routing | no marker beyond a stock block's | pass | S4 |
-| top DRC, LVS, grid, placement, macros | | pass (routing not reported at this landing) | T4 |
+| top DRC, LVS, routing, grid, placement, macros | | pass | T4 |
+| chip power, workload | | 654.8 mW | T4 |
 | top clock-pin slew | 60 ps at TT | 173 ps on 117 of 5,644 pins | T4 |
 | partition power, workload | | 78.8 mW, macros 56.4 mW | S4 |
 | descriptors per 1,000 cycles, lowest port / lost | at least 476 / 0 | 476 / 0 | bench `test=workload` |
@@ -122,8 +123,8 @@ Open (each with its figure in `signoff/pending`):
   ripple of OR4 gates (a synthesis setting, not yet tried), and hold -31.5 ps at FF on 124 endpoints, which the
   stopped ECO had repaired with 208 buffers.
 - The top's clock-pin slew (173 ps at TT on 117 pins against 60 ps), and its remaining sign-off items in
-  `signoff/pending`, among them the top's IR drop (2.33% on VDD_SW and 2.06% on VSS against 2.0%), the crossings
-  entries written after T4, and the routing check, which had not reported when this landed.
+  `signoff/pending`, among them the top's IR drop (2.33% on VDD_SW and 2.06% on VSS against 2.0%), and the crossings
+  entries written after T4, which have not run yet.
 - Flat timing: setup -128.4 ps at SS (the same counter) and hold -43.9 ps at FF (a scan link in the host chain),
   and the partitions' registers see the clock 6 to 67 ps before their slices' (the balance used the views'
   latency and the flow's parasitics).
