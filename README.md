@@ -62,8 +62,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make checks` | the own checks below, each on its input and on its bad case |
 
 A stage is redone when the content of its inputs changes, not their dates. `build/` is a link to a folder
-outside the checkout. `make ci` took 13 minutes from a clean clone with an empty HOME on this machine (before
-coverage joined it); the partition takes about 45 minutes to GDS and the top about 90 on 8 threads.
+outside the checkout. `.ci/run` took 17 minutes from a clean clone with an empty HOME on this machine (commit
+44f53e0, with coverage); the partition takes about 45 minutes to GDS and the top about 90 on 8 threads.
 
 ## Own checks
 
