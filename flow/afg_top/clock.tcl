@@ -166,8 +166,15 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The sequencer's copies for a partition (u_pwr_seq.g_copy[i]) join its tap. The database escapes the brackets of
+# generated names (u_pwr_seq.g_copy\[5\].u_iso_open), so names are matched without the escapes. In T6 the match
+# was written for the slices as well (g_slice[i]) against the escaped name and never took effect: T6's isolation
+# register of copy 5 stood in the centre's span, went to the centre branch and arrived 42.3 ps after the mean of
+# the 17 registers on port paths (sign-off port skew). The slices stay by location, since placement does not keep
+# them over their partitions (up to 300 um away in T6), and a tap branch would then run that far.
 foreach register $registers {
-    if {[regexp {^g_slice\[([0-7])\]\.} [$register getName] -> port]} {
+    set plain [string map {\\ {}} [$register getName]]
+    if {[regexp {^u_pwr_seq\.g_copy\[([0-7])\]\.} $plain -> port]} {
         dict lappend partner [$register getName] $port
     }
 }
