@@ -231,10 +231,12 @@ ci-floorplan: port-place
 CHECKS := build/checks
 CLAMP_NETLIST ?= build/afg_top/final.v
 .PHONY: checks check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-mbist-top \
-	check-upf check-flat-timing check-levels check-ir-maps check-floorplan-top check-powercycle-gate
+	check-upf check-flat-timing check-levels check-ir-maps check-floorplan-top check-powercycle-gate \
+	check-shift-views
 
 checks: check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-mbist-top \
-	check-upf check-flat-timing check-levels check-ir-maps check-floorplan-top check-powercycle-gate
+	check-upf check-flat-timing check-levels check-ir-maps check-floorplan-top check-powercycle-gate \
+	check-shift-views
 
 # The power cycle on the top's final netlist, with the partitions as RTL. The bad case turns one clamp into a
 # buffer.
@@ -339,6 +341,18 @@ check-mbist-top:
 		! tests/check_mbist_top.sh tests/cases/$${case%:*}.v $${case#*:} > $(CHECKS)/mbist_top_$${case%:*}.log 2>&1 || exit 1; \
 		grep -q 'MBIST FAIL: mbist_fail = 1' $(CHECKS)/mbist_top_$${case%:*}.log || exit 1; \
 	done
+
+# Shift views against func views at every corner, since the top's sign-off times shift mode on the func views.
+# The bad case's SS shift view has the clock-to-output delay of exp_valid 1 ps longer at the smallest load.
+check-shift-views: $(PORT_VIEWS) $(PORT_SHIFT_VIEWS)
+	mkdir -p $(CHECKS)/shift_views_bad
+	tests/check_shift_views.py --views build/afg_port SS TT FF
+	cp build/afg_port/afg_port_SS.lib $(CHECKS)/shift_views_bad/
+	sed -f tests/cases/shift_view_late_output.sed build/afg_port/afg_port_shift_SS.lib \
+		> $(CHECKS)/shift_views_bad/afg_port_shift_SS.lib
+	! tests/check_shift_views.py --views $(CHECKS)/shift_views_bad SS > $(CHECKS)/shift_views_bad.log 2>&1
+	grep -q 'shift_views FAIL: corner SS, .*pin exp_valid, arc core_clk rising_edge, table cell_rise.*index 0: .*difference 1.00000 ps' \
+		$(CHECKS)/shift_views_bad.log
 
 # hand-off views
 # From the final databases and the sign-off's parasitics and IR results, into build/views. The timing models
