@@ -3,124 +3,248 @@ Integration notes
 
 The attack fingerprint generator counts the header descriptors of the chip's eight 400 Gb/s ports and sends the host
 a signature for every header value that takes an abnormal share of a destination's traffic. It is delivered as one
-hard block, ``afg_top``, with eight instances of the port partition ``afg_port`` inside. The partitions run on the
-switched rail VDD_SW and the rest on the always-on rail VDD_AO. The design is described in the *Specification of the
-attack fingerprint generator*, and its ports and registers in the *Interface of the attack fingerprint generator*.
+hard block, ``afg_top``, which holds eight instances (``u_port0`` to ``u_port7``) of the hardened port partition
+``afg_port``. The partitions run on the switched rail VDD_SW and the rest of the block on the always-on rail VDD_AO.
+The design is described in the *Specification of the attack fingerprint generator*, and every port and register in
+the *Interface of the attack fingerprint generator*.
 
-The block is not signed off. Its first pass to GDS (top run T4, partition run 4) is described in the run
-records, and the figures there are measured; sizes and times marked as estimates in these notes come from hand
-calculation.
-
-Hand-off views
---------------
-
-The Makefile builds the views from the final routed databases of both levels (``make top-backend``). None has
-been handed over yet, since neither level is signed off.
-
-==================================  ===============================================================  ===================
-view                                contents                                                         status
-==================================  ===============================================================  ===================
-GDS                                 ``afg_top`` with the eight partitions merged                     built (T4)
-netlist                             Verilog of ``afg_top`` and ``afg_port``, scan inserted           built (T4)
-UPF                                 VDD_SW and VDD_AO domains, supply ports, the clamp enable        ``upf/afg_top.upf``
-LEF abstract                        outline, pins, routing blockages                                 partition only
-Liberty                             one model per mode (``func``, ``shift``) and corner (SS, FF)     partition, func
-SPEF and SDC                        parasitics of the final routing, constraints per mode            built (T4)
-pin order                           pin names, edges and order (summary below)                       in the spec
-IR maps                             static drop of VDD_SW and VDD_AO at the workload power           ``runs/ir``
-==================================  ===============================================================  ===================
+The block is **not signed off**. The partition passes sign-off (S6, commit 37375b4). The top's last sign-off is that
+of run T6 on the same commit, which leaves setup, two clock items and the record open (section Open items). Every
+measured figure below names its run, and the figures of a later signed-off run will replace T6's.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of about 1,140 x 285 um (estimate, fixed at RTL freeze). The partitions stand in one row
-along the south edge, port 0 in the west.
+The outline is 1,110.24 x 273.78 um (303,961.5 um2, T6). The eight partitions of 125.28 x 227.34 um stand in one row
+above a 6.21 um south strip, port 0 in the west, 12 um apart, under a 40 um north strip that holds the top logic.
+Signals are routed and pinned on M7 and below. The supply meshes use M8 and M9, and the abstract blocks every layer
+from M1 to M7 over the whole outline, so the chip can route no signal over it.
 
-==============================================================  ===========================================
-pins                                                            edge
-==============================================================  ===========================================
-``desc{i}_valid``, ``desc{i}_data[71:0]``                       south, under partition i, parser's order
-``cfg_t*``, ``sig_t*``, ``pwr_req``, ``pwr_ack``                south, between ports 3 and 4
-``core_clk``, ``host_clk``, ``core_rst_n``, ``host_rst_n``      north, centre
-``scan_*``, ``test_mode``, ``mbist_*``                          north, centre
-==============================================================  ===========================================
+====================  ===============================================  ===========  ===============================
+interface             pins                                             clock        edge
+====================  ===============================================  ===========  ===============================
+descriptors           ``desc{i}_valid``, ``desc{i}_data[71:0]``        core         south, under partition i
+configuration stream  ``cfg_tvalid``, ``cfg_tready``, ``cfg_tdata``,   host         south, between ports 3 and 4
+                      ``cfg_tkeep``, ``cfg_tlast``
+signature stream      ``sig_tvalid``, ``sig_tready``, ``sig_tdata``,   host         south, between ports 3 and 4
+                      ``sig_tkeep``, ``sig_tlast``
+power handshake       ``pwr_req``, ``pwr_ack``                         async        south, between ports 3 and 4
+clocks and resets     ``core_clk``, ``host_clk``, ``core_rst_n``,      none         north, centre
+                      ``host_rst_n``
+test                  ``scan_en``, ``test_mode``, ``scan_in[35:0]``,   shift, core  north, centre
+                      ``scan_out[35:0]``, ``mbist_*``
+====================  ===============================================  ===========  ===============================
 
-The block routes its signals on M1 to M7 and its supply meshes on M8 and M9, so the chip has no routing layer left
-over it.
+The descriptor pins run west to east in the parser's order, port 0 to 7, each port's valid first and then data bits
+0 to 71. A port may send at most one descriptor in any two consecutive cycles and at most 20 in any 42, with no
+backpressure. Every input is constrained with a ``BUFx4_ASAP7_75t_R`` driver. The stream and descriptor budgets are
+the specification's and the test budgets the block's own. A clocked budget counts from the mean clock arrival at the
+block's registers.
+
+==================================  ==============================================  ========
+ports                               budget                                          load
+==================================  ==============================================  ========
+``desc*``                           320 ps input delay                              5 fF
+``cfg_t*``, ``sig_t*``              1.0 ns input and output delay                   10 fF
+``mbist_*``                         200 ps input and output delay                   10 fF
+``scan_*`` in ``shift``             4.0 ns input and output delay                   10 fF
+``pwr_req``, ``pwr_ack``            800 ps between pin and register, no hold check  10 fF
+``core_rst_n``, ``host_rst_n``      800 ps from pin to synchronizer, no hold check  none
+==================================  ==============================================  ========
+
+Supplies and bumps
+------------------
+
+The block has three supply ports and contains no power switch. VDD_SW is switched on the board, and all eight
+partitions switch together. The UPF gives both power rails the kit's voltages at SS, TT and FF (0.63, 0.70 and
+0.77 V) and allows two power states, ``ALL_ON`` and ``PORTS_OFF`` (VDD_SW off, VDD_AO on).
+
+=======  ==============================  ==============================================  =======
+rail     domain                          where it is drawn                               bumps
+=======  ==============================  ==============================================  =======
+VDD_SW   ``PD_PORT0`` to ``PD_PORT7``    the eight partitions                            50
+VDD_AO   ``PD_TOP``                      north and south strips, channels                13
+VSS      both                            everywhere                                      63
+=======  ==============================  ==============================================  =======
+
+Bumps stand on a 50 um lattice of 21 columns and 6 rows, centred on the die, so the south-west site is at
+(55.12, 11.89) um and the middle column falls in the channel between ports 3 and 4. VDD and VSS alternate in a
+checkerboard, starting with VDD at the south-west site. A VDD site over a partition carries VDD_SW and any other VDD
+site carries VDD_AO, which gives ten VDD_AO bumps in the north strip and three in the middle channel. Each bump feeds
+the M9 straps of its rail under its 16 um pad, and ``signoff/afg_top.power.toml`` (``make top-bumps``) lists these
+feed points for the drop analysis. The chip's bump map must follow this lattice.
+
+Inside a partition the grid runs from M1 to M6, and its supply pins are M6 straps across its whole width. Over each
+partition the top lays VDD_SW and VSS straps on M7, M8 and M9 at a 6.864 um pitch, and every M6 strap takes vias from
+the M7 straps of its rail (756 a rail in each partition). The channels and strips carry VDD_AO and VSS on M5 to M9,
+and the south strip's descriptor buffers take VDD_AO from an M8 line of their own. The VDD_SW meshes of neighbouring
+partitions are joined across the channels on every third M8 strap, and the VSS meshes of both regions are joined on
+M9. The abstract offers VDD_SW, VDD_AO and VSS as pins on M8 and M9 only.
+
+Static drop is held to 3% per rail at 1.25 times the workload power, which is 2.4% at the workload's own power,
+shared as 0.4% in the partition and 2.0% from the bumps to the partition pins. The workload runs every port at
+minimum-size line rate with every macro access on a new word. It draws 649.7 mW for the chip at TT (T6) and 78.8 mW
+for one partition, of which 56.4 mW is in its macros (S6).
+
+=======================  =============  ===========  ===========  ===========
+drop at workload power   limit          VDD_SW       VSS          VDD_AO
+=======================  =============  ===========  ===========  ===========
+partition (S6)           0.4%           0.29%        0.23%        none
+top, T6's grid (T6)      2.0%           1.94%        1.63%        1.29%
+top, region (estimate)   2.0%           1.32%        1.31%        0.95%
+=======================  =============  ===========  ===========  ===========
+
+T6 was built before the grid by region. Its GDS carries the earlier grid of 132 bumps (50 VDD_SW, 66 VSS and
+16 VDD_AO), and its sign-off measured the drop on that grid. The grid by region is the one described above. Its
+figures are estimates made with OpenROAD's grid analysis on T6's placement and power, and it has not yet been routed
+or signed off.
 
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 1.25 GHz and ``host_clk`` at 500 MHz, asynchronous to each other. Both run at 100 MHz in scan
-shift. The block has no generated clocks at its boundary and needs no phase relation between the two clocks. Clock
-latency to the block's registers will be given in the Liberty models.
+==============  ==========  ===========  ========================  =============================================
+clock           ``func``    ``shift``    setup / hold uncertainty  used by
+==============  ==========  ===========  ========================  =============================================
+``core_clk``    800 ps      10 ns        24 ps / 8 ps              the partitions and the core side of the top
+``host_clk``    2.0 ns      10 ns        60 ps / 8 ps              the two AXI4-Stream interfaces
+==============  ==========  ===========  ========================  =============================================
 
-``core_rst_n`` and ``host_rst_n`` are asynchronous, active low, and may be asserted alone or together at any time. Each
-must stay low for at least 16 ns and at least 20 ``core_clk`` and 8 ``host_clk`` cycles (200 ns at the shift clocks).
-While either is in effect the configuration stream is not ready and the signature stream is not valid. A core reset
-loses the configuration, which the host must write again.
+The two clocks are asynchronous to each other, and the block needs no phase relation between them. Timing is signed
+off in both modes at SS (0.63 V, 100 C) and FF, with 5% OCV derates. ``core_clk`` enters at the north centre and
+reaches the partitions through a designed H-tree and one clock gate for each partition. The clock trees are inside
+the Liberty models. In T6 the 17 registers on core port paths see the clock 627.6 ps after the pin on average at SS.
 
-Power handshake
----------------
+``core_rst_n`` and ``host_rst_n`` are asynchronous and active low, and either may be asserted alone or with the
+other at any time. Each must stay low for at least 20 ``core_clk`` cycles and 8 ``host_clk`` cycles of the clocks in
+use, which is 16 ns at the functional clocks and 200 ns at the shift clocks. While either is in effect
+``cfg_tready`` and ``sig_tvalid`` are low. A core reset clears the configuration, which the host must write again.
+It also resets the sequencer, which clamps and resets the partitions and, with ``pwr_req`` high, brings them up again.
+After reset every limit is 0, so the block sends no signatures until the host writes its configuration (interface
+document, section Configuration stream).
 
-The chip's power manager controls VDD_SW and talks to the block through ``pwr_req`` and ``pwr_ack`` in a four-phase
-handshake.
+Power sequence
+--------------
 
-* To power up, raise ``pwr_req`` once VDD_SW is good. ``pwr_ack`` rises when the partitions have been reset and have
-  cleared their memories, about 290 ``core_clk`` cycles later (estimate).
-* To power down, lower ``pwr_req`` and keep VDD_SW on until ``pwr_ack`` is low. The block finishes the transfer in
-  flight, closes its clamps, resets the partitions and stops their clocks first.
-* Never change ``pwr_req`` again before ``pwr_ack`` has followed it.
+The chip's power manager controls VDD_SW and talks to the block through a four-phase handshake. ``pwr_req`` enters a
+two-stage synchronizer, and ``pwr_ack`` leaves a ``core_clk`` register. The sequencer runs on ``core_clk``, so the
+handshake moves only while that clock runs. ``pwr_req`` must not change again before ``pwr_ack`` has followed it.
 
-``pwr_req`` is synchronized inside, and ``pwr_ack`` comes from a ``core_clk`` register. The epoch that is running at a
-power-down is dropped, and the first epoch after a power-up ends ``EPOCH_LEN`` cycles after ``pwr_ack`` rises.
-``test_mode`` and memory BIST may be used only with VDD_SW on and ``pwr_ack`` high, and BIST only with no descriptors
-arriving.
+To power up, the manager raises ``pwr_req`` once VDD_SW is good. The sequencer starts the partition clocks and holds
+``port_rst``. It opens the clamps before ``port_rst`` falls, when the partition outputs already hold their reset
+values. Each partition then clears its eight macros and reports ``init_done``, and ``pwr_ack`` rises once all eight
+have done so. The epoch timer starts from zero when ``pwr_ack`` rises.
 
-Descriptor input
-----------------
+To power down, the manager lowers ``pwr_req`` and keeps VDD_SW on until ``pwr_ack`` is low. The merge first finishes
+the export response in flight and stops. The sequencer then closes the clamps, asserts ``port_rst`` with the
+partition clocks still running, stops the clocks and lowers ``pwr_ack``. The counts of the epoch in progress are
+dropped. The testbench checks on every power-down that ``pwr_ack`` falls at least 18 cycles after ``pwr_req``.
 
-The parser drives each port's descriptors straight into the block, with the destination already mapped to a slot from
-0 to 63. There is no backpressure. A port may send at most one descriptor in any two consecutive cycles and at most 20
-in any 42 cycles, which is minimum-size packets at 400 Gb/s. A descriptor beyond that may be lost. The block allows
-320 ps of input delay at its pins. Descriptors that arrive while the partitions are off, in reset, clearing their
-memories or under BIST are not counted.
+=============================================  ==============================================================
+step                                           ``core_clk`` cycles
+=============================================  ==============================================================
+``pwr_req`` synchronizer                       2
+up: ``port_rst`` with the clocks running       16, with the clamps opening after 12
+up: macro clearing after ``port_rst``          256 write cycles
+up: ``pwr_req`` to ``pwr_ack``                 about 290 after the synchronizer (estimate)
+down: merge idle to ``port_rst``               4, with the clamps closed
+down: ``port_rst`` to clock stop               8
+down: clock stop to ``pwr_ack`` low            4
+down: ``pwr_req`` to ``pwr_ack``               at least 18
+=============================================  ==============================================================
 
-Bumps
------
+Descriptors that arrive while a partition is off, in reset or clearing its macros are not counted. One that arrives
+in the few cycles around the rise of ``pwr_ack`` may or may not be counted, and the testbench counts from the third
+cycle after it.
 
-Bumps sit on a 50 um lattice, with VDD and VSS alternating in a checkerboard, so every rail has one bump per 5,000
-um2. VDD sites over a partition carry VDD_SW, about six for each partition (estimate), and those over the north strip
-carry VDD_AO. VSS is used throughout. The chip's bump grid must match this lattice, and the sites will come with the
-GDS. The block's static IR drop is held to 3% per rail at 1.25 times the power of all ports at line rate,
-measured from the bumps.
+Test modes
+----------
 
-Host software
--------------
+In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` opens the clamps and
+forces every partition clock gate on through its test enable, so it may be used only with VDD_SW on. During shift the
+wrappers hold every macro's chip enable low.
 
-After reset every limit is 0, so the block sends no signatures until the host configures it. The host must write:
+There are 36 scan chains, and none crosses a power or clock domain. ``scan_in[4i]`` to ``scan_in[4i+3]`` feed the four
+chains of port i, bits 32 to 34 the top's core chains and bit 35 its host chain, and ``scan_out`` follows the same
+order. The partition outputs reach ``scan_out`` through the clamps. The scan flops have only an inverted output, so
+the chains invert.
 
-* the limits of each profile it uses (opcode 8'h01), one per field, in units of 1/256 of the slot total,
-* the slot map (opcode 8'h02), which gives each of the 64 slots one of the 16 profiles,
-* ``EPOCH_LEN`` (opcode 8'h03) if the reset value of 100,000 cycles (80 us) is not wanted. Values are clamped to
-  16,384 to 125,000 cycles.
+Memory BIST runs March C- on all 64 macros on the functional clocks, so its paths are timed in ``func``.
+``mbist_start`` is held high with ``pwr_ack`` high and no descriptors arriving. ``mbist_done`` is the AND of the
+eight partitions' done flags, and ``mbist_fail``, valid with it, the OR of their fail flags. When ``mbist_start``
+falls the flags clear and the partitions clear their macros again (about 256 cycles) before they count descriptors.
 
-The host should keep ``sig_tready`` high. Every epoch ends with a status record that carries the counts of dropped
-records and malformed configuration packets, and a rise in either needs attention.
+Hand-off views
+--------------
 
-Known limits
-------------
+``make views`` writes the views into ``build/views`` from the final databases of both levels and from the sign-off
+runs' parasitics and drop results, so it needs ``make signoff`` first. ``make check-views`` reads the GDS, LEF, pin
+table and Liberty models back with tools that did not write them, and then a damaged copy of each, which must fail.
+Both were run on T6's databases (3.5 and 12 minutes).
 
-* Counts in the top-k tables are approximate. A merged count can be up to T / ``TOPK_DEPTH`` above the true one (one
-  eighth of the slot total at the planned depth), so a limit below 32/256 can report a value on a slot whose field is
-  spread over many values. A value that is frequent in the sum but never among a port's most frequent values is not
-  reported.
-* The share test waits for the host for at most 2,048 cycles an epoch. Beyond that, or with more than about 400
-  records in an epoch even with ``sig_tready`` always high, records are dropped and counted.
-* Counters are 16 bits. Within the allowed epoch lengths they cannot saturate at line rate, and beyond them they
-  would stop at 65,535.
-* The counts of the epoch that is running at a power-down are dropped, and descriptors are not counted during
-  power-up, memory clearing and BIST.
-* The epoch number in the records wraps at 16 bits.
-* ``TOPK_DEPTH`` is planned at 8 and may end at 6 or 7 when the partition is sized, which shortens the tables and
-  raises the overcount bound.
+==============  ======================================  ===================  ==================================
+view            files                                   modes, corners       read back by ``make check-views``
+==============  ======================================  ===================  ==================================
+GDS             ``gds/afg_top.gds`` (partitions         one                  KLayout: one top cell, outline and
+                merged), ``gds/afg_port.gds``                                pin labels as in the final DEF,
+                                                                             eight filled ``afg_port`` copies
+LEF abstract    ``lef/afg_top.lef``                     one                  KLayout: outline, pin names and
+                                                                             layers, blockages on M1 to M7
+Liberty         ``lib/afg_top_MODE_CORNER.lib``         func, shift at       sta: each model against flat
+                                                        SS, TT, FF           timing of both netlists
+netlists        ``netlist/afg_top.v``,                  one                  not read (copies of the netlists
+                ``netlist/afg_port.v``                                       of the flat reference)
+SPEF            ``spef/LEVEL_CORNER.spef``, both        SS, TT, FF           not read (copies of the sign-off
+                levels                                                       parasitics of the flat reference)
+SDC             ``sdc/afg_top.MODE.sdc``                func, shift          not read
+UPF             ``upf/afg_top.upf``                     one                  not read (``make check-upf``)
+pin order       ``pins/afg_top_pins.csv``               one                  against the DEF and the LEF
+IR maps         ``ir/VDD_SW.png``, ``ir/VDD_AO.png``,   workload power       not read (drawn from the sign-off
+                ``ir/VSS.png``                                               drop results)
+==============  ======================================  ===================  ==================================
+
+The GDS check also requires the partition's own GDS to match its DEF, and a copy of the top GDS with an empty
+partition cell must fail. The LEF check fails on a renamed pin and the pin order check on two swapped descriptor
+bits. The pin table has one row for each signal pin (index, pin, direction, side, layer, x and y in um), south, east,
+north and west edge in turn, each in coordinate order, and the script that writes it stops when the descriptor pins
+leave the parser's order.
+
+The Liberty models come from ``write_timing_model`` on the top's final database with the sign-off parasitics of
+each corner and the partition's models. The check places each model in a wrapper and compares its setup and hold on
+a few port paths of each clock and direction (eight ports in ``func``, six in ``shift``) with a flat run over both
+netlists and SPEFs. It allows 80 ps, a tenth of the core period, because the model's arcs carry no OCV derate,
+and a model with a wrong time unit must fail. The SDC of each mode is written in its SS session with the clock
+drivers of the constraints. The UPF names follow the synthesized top netlist, and ``make check-upf`` checks every
+name against that netlist and the grid. The UPF maps the block's own AND clamps, 73 for each partition, as its
+isolation cells with clamp value 0, so no isolation cell is to be inserted.
+
+Estimates
+---------
+
+These parts of the hand-off rest on estimates or on models instead of measurements:
+
+* The fakeram macros have typical-only views. Their read access of 218 ps is timed with a 10% derate, and every
+  macro input carries the view's 50 ps hold requirement.
+* The macros' power is estimated at 4 mW for each ``fakeram_256x128`` and 3 mW for each ``fakeram7_64x256``. The
+  workload power of both levels (S6, T6) and every drop figure above rest on it.
+* The kit's fakeram macros have no layout, so their cells are empty in both GDS files. Memory BIST is simulated
+  with the project's own behavioural models of the two macros.
+* The drop of the grid by region is estimated on T6's placement and power.
+* The power-up time of about 290 cycles is a hand calculation.
+
+Open items
+----------
+
+* The top has no SIGNOFF PASS. T6 left setup at -9.6 ps at SS on one endpoint of the malformed-packet counter
+  (``u_cfg.malformed[30]_reg``, whose registers placement split 130 um apart), port skew at 42.3 ps against 40 ps
+  (``u_pwr_seq.g_copy[5].u_iso_open``, 2 of 17 port registers), clock-pin slew at 81.4 ps against 60 ps at TT on 2
+  of 5,644 pins, and the record row, which is written once the rest passes.
+* Flat timing over both levels fails on T6's netlists with hold -12.0 ps at FF on 24 paths from the partitions
+  through their clamps into the top, which the views pass. Its setup in ``func`` at SS is -9.6 ps since the scan
+  exception names only the top's ``scan_in`` ports.
+* Hierarchical and flat timing differ by up to 26.5 ps on hold out of the partitions (T6), because the partition's
+  clock pin has 16.1 ps of wire before its first buffer and a Liberty model keeps only the latest clock-to-output
+  delay. The fix moves that buffer to the pin and rebuilds the partition.
+* The grid by region has not been routed or signed off, and the views built from T6 still carry T6's grid. The main
+  line's flow with that grid reached global route in T9 (setup -5.5 ps, hold +11.6 ps) without detailed routing.
+* The partition's ``shift`` models cannot be given to the top's sign-off, which takes one Liberty file per corner for
+  every mode. In T6 they equal the ``func`` models to 0.001 ps.

@@ -282,8 +282,9 @@ asking; the clamps close once the merge is idle; ``port_rst`` rises; the partiti
 The supply may drop only after ``pwr_ack`` is low. The merge then drops the rest of the epoch.
 
 Power-up: ``pwr_req`` rises with the supply already good; the partition clocks start; ``port_rst`` is held for 16
-cycles; the clamps open once the partition outputs are at their reset values; the partitions clear their memories
-(``init_done``); ``pwr_ack`` rises once every partition reports ``init_done``. The epoch timer then starts from zero.
+cycles, and the clamps open in its last 4 cycles, once the partition outputs are at their reset values; the partitions
+clear their memories (``init_done``); ``pwr_ack`` rises once every partition reports ``init_done``. The epoch timer
+then starts from zero.
 
 After core reset the sequencer follows the power-up sequence if ``pwr_req`` is high, and stays off otherwise.
 ``pwr_req`` must not change again before ``pwr_ack`` has followed it.

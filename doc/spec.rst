@@ -486,15 +486,16 @@ Bumps sit on a 50 um lattice, with VDD and VSS alternating in a checkerboard so 
 one bump per 5,000 um2. A VDD site over a partition is VDD_SW and one over top logic is VDD_AO. A partition of
 29,250 um2 has about six VDD_SW bumps over it (estimate).
 
-The partition grid runs M1 to M6, and its supply pins are M6 straps across its whole width. A via stack from M8 down to
-M6 needs a shape on M7, so over every partition the top lays VDD_SW and VSS straps on M7 at about 10 um pitch, joined
-to every M6 strap they cross, under dense M8 and M9 meshes (review finding R8). Few top signals cross the partitions,
-so M7 has room for them. Each region carries only the rails it draws: VDD_SW and VSS on M7 to M9 over the
-partitions, VDD_AO and VSS in the channels and the north strip. The partitions' VDD_SW meshes are joined across the
-channels on every third M8 strap, the VSS meshes of both regions are joined on M9, and the south strip's buffers
-take VDD_AO from a line of M8 of their own, fed from every channel. The lattice has 21 columns centred on the die,
-so that its middle column falls in the channel between ports 3 and 4, which carries the host streams. The bump
-points, spread over each bump's footprint on the M9 straps, are the sources of the top-level IR run.
+The partition grid runs M1 to M6, and its supply pins are M6 straps across its whole width. A via stack from M8 down
+to M6 needs a shape on M7, so over every partition the top lays VDD_SW and VSS straps on M7 at a 6.864 um pitch (a
+twentieth of the partition pitch), joined to every M6 strap they cross, under dense M8 and M9 meshes (review finding
+R8). Few top signals cross the partitions, so M7 has room for them. Each region carries only the rails it draws:
+VDD_SW and VSS on M7 to M9 over the partitions, VDD_AO and VSS in the channels and the north strip. The partitions'
+VDD_SW meshes are joined across the channels on every third M8 strap, the VSS meshes of both regions are joined on M9,
+and the south strip's buffers take VDD_AO from a line of M8 of their own, fed from every channel. The lattice has 21
+columns centred on the die, so that its middle column falls in the channel between ports 3 and 4, which carries the
+host streams. The bump points, spread over each bump's footprint on the M9 straps, are the sources of the top-level IR
+run.
 
 Static IR is held to 3% per rail at 1.25 times the workload power. Drop is linear in current, so this is 2.4% at the
 workload's own power. It is shared as 0.4% inside the partition, which is fed on every M6 strap, and 2.0% from the
