@@ -391,6 +391,17 @@ $(VIEWS)/pins/afg_top_pins.csv: $(VIEWS)/stamps/pins
 	mkdir -p $(VIEWS)/logs
 	openroad -threads 1 -no_splash -exit flow/views/pins.tcl 2>&1 | tee $(VIEWS)/logs/pins.log
 
+# layout picture for the README: partitions and macros, the top's cells by unit and the clock trunk
+.PHONY: picture
+picture: runs/afg_top_layout.png
+build/afg_top/stamps/picture: build/afg_top/final.odb build/afg_port/final.odb flow/views/picture_top.tcl \
+		flow/views/picture_top.py flow/afg_top/setup.tcl $(KIT_FLOW) build/afg_port/afg_port.lef FORCE
+	$(call stamp)
+runs/afg_top_layout.png: build/afg_top/stamps/picture
+	ODB=build/afg_top/final.odb PORT_ODB=build/afg_port/final.odb PICTURE_CSV=build/afg_top/picture.csv \
+		$(OPENROAD) flow/views/picture_top.tcl 2>&1 | tee build/afg_top/picture.log
+	$(PYTHON_EXE) flow/views/picture_top.py build/afg_top/picture.csv $@
+
 # Each view read back by a tool that did not write it, then a damaged copy of each, which must fail.
 check-views: views
 	mkdir -p $(CHECKS)/views_bad/lib
