@@ -6,6 +6,84 @@ read_sdc $flow_sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# malformed-packet counter
+# The counter's registers feed the signature FIFO's storage, whose bits the placer spreads down the channel
+# between ports 3 and 4, and it pulled bits 20 to 29 130 um south of the rest (T6, T10). The increment then
+# crossed the channel twice and missed setup by 9.6 to 35 ps after routing. The registers and the gates that only
+# they read are brought to the registers' median, and the FIFO's load wires, a plain register-to-register hop,
+# take the distance instead.
+set counter {}
+foreach inst [$block getInsts] {
+    if {[string match {malformed\\\[*\\\]_reg} [$inst getName]]} {
+        dict set counter [$inst getName] $inst
+    }
+}
+set counter_registers [dict size $counter]
+if {$counter_registers != 32} {
+    error "found $counter_registers registers of the malformed-packet counter, not 32"
+}
+set xs {}
+set ys {}
+dict for {name inst} $counter {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+}
+set centre_x [lindex [lsort -integer $xs] 16]
+set centre_y [lindex [lsort -integer $ys] 16]
+
+set grown 1
+while {$grown} {
+    set grown 0
+    dict for {name inst} $counter {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver ""
+            foreach candidate [[$iterm getNet] getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq "" || [dict exists $counter [$driver getName]] || [$driver findITerm CLK] ne "NULL"
+                || [[$driver getMaster] isBlock]} {
+                continue
+            }
+            set owned 1
+            foreach output [$driver getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                if {[llength [[$output getNet] getBTerms]]} {
+                    set owned 0
+                }
+                foreach load [[$output getNet] getITerms] {
+                    if {[$load isInputSignal] && ![dict exists $counter [[$load getInst] getName]]} {
+                        set owned 0
+                    }
+                }
+            }
+            if {$owned} {
+                dict set counter [$driver getName] $driver
+                set grown 1
+            }
+        }
+    }
+}
+
+set moved 0
+dict for {name inst} $counter {
+    lassign [$inst getLocation] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > [ord::microns_to_dbu 15.0]} {
+        $inst setLocation $centre_x $centre_y
+        incr moved
+    }
+}
+puts [format "scan: counter of %d registers and %d gates, %d moved to (%.1f, %.1f) um" $counter_registers \
+    [expr {[dict size $counter] - $counter_registers}] $moved [ord::dbu_to_microns $centre_x] \
+    [ord::dbu_to_microns $centre_y]]
+
 # flop swap
 # As in the partition, each DFFHQN becomes its SDFH twin with the same name, place and nets. SDFH has only
 # QN, so each chain inverts from one flop to the next.
