@@ -160,7 +160,9 @@ $(eval $(call openroad_stage,top,afg_top,route,build/afg_top/groute.odb,flow/lib
 # that the flow's extraction put just under it (run T5). On T6 the slew margin cleared the slew misses; setup
 # buffering failed on the counter's path (RSZ-0075), so ECO_SETUP_BUFFERS acted only by letting cells size
 # across footprints.
-TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_SETUP_BUFFERS=1
+# In T10 the repair cleared hold at -18.4 ps with 176 buffers, and the reroute of their nets, which the repair
+# had timed on wire-load estimates, left -13.7 ps on partition-to-slice paths; hence a hold margin.
+TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_SETUP_BUFFERS=1 ECO_HOLD_MARGIN=15
 $(eval $(call eco_stage,top,afg_top,$(TOP_BACKEND),$(TOP_ECO_SETTINGS)))
 $(eval $(call openroad_stage,top,afg_top,final,build/afg_top/eco.odb,flow/lib/final.tcl,$(TOP_BACKEND),4))
 build/afg_top/final.def build/afg_top/final.v build/afg_top/final.spef: build/afg_top/final.odb

@@ -68,15 +68,18 @@ global_route -start_incremental
 # ECO_SETUP_MARGIN (ps, default 3) allows for the reroute, which changes the wires that the repair timed.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3}]
+# ECO_HOLD_MARGIN (ps, default 0) allows for the reroute of the new hold buffers, whose nets the repair times on
+# estimates only.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 set setup_moves {-match_cell_footprint -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
 if {[info exists ::env(ECO_SETUP_BUFFERS)] && $::env(ECO_SETUP_BUFFERS) eq "1"} {
     set setup_moves {-skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
 }
 if {$round eq "repair"} {
-    puts "eco: slew margin $slew_margin%, setup margin $setup_margin ps, setup moves $setup_moves"
+    puts "eco: slew margin $slew_margin%, setup margin $setup_margin ps, hold margin $hold_margin ps, setup moves $setup_moves"
     repair_design -slew_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_moves
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $hold_margin
 } else {
     # -match_cell_footprint still sizes cells up, across footprints, so the swap round names its only move.
     # -sequence does not stop pin swaps, which change a net's pins and which the check below does not see:
