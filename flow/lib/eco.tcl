@@ -57,6 +57,7 @@ foreach net [$block getNets] {
 # Setup is repaired by resizing and flavour swaps only, without new buffers, so that few wires change. Slew and
 # hold are repaired only where they miss. Cells that were there before are locked while new and resized ones
 # are legalised.
+set late_nets {}
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [footprint [$inst getMaster]] [[$inst getMaster] getName]]
@@ -80,6 +81,27 @@ if {$round eq "repair"} {
     repair_design -slew_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_moves
     repair_timing -hold -hold_margin $hold_margin
+
+    # slew at load pins
+    # The resizer judges slew at the driver, so a routed net with a long detour can pass it and still reach a
+    # load over the limit: T10's net6970 had 38 ps at its BUFx10 and 331 ps at its farthest AO21 input at FF,
+    # over 33 fF of wire in a box of 30 by 35 um. Buffering such loads here crashed insert_buffer, so these nets
+    # are routed again instead.
+    set slew_limit [expr {320.0 * (1.0 - $slew_margin / 100.0)}]
+    set late_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet [$iterm getName]]
+            if {[$iterm isInputSignal] && [llength $pin] && [get_property $pin slew_max] > $slew_limit} {
+                dict set late_nets [$net getName] 1
+                break
+            }
+        }
+    }
+    puts "eco: [dict size $late_nets] nets with a load over [format %.0f $slew_limit] ps, to be routed again"
 } else {
     # -match_cell_footprint still sizes cells up, across footprints, so the swap round names its only move.
     # -sequence does not stop pin swaps, which change a net's pins and which the check below does not see:
@@ -110,7 +132,7 @@ puts "eco: round $round, [llength $swaps] flavour swaps, $other other changes"
 if {$other != 0 && $round eq "swap"} {
     error "eco: the swap round changed $other cells other than by flavour"
 }
-if {$other == 0} {
+if {$other == 0 && ![dict size $late_nets]} {
     set channel [open build/$level/eco_swaps.txt w]
     foreach swap $swaps {
         puts $channel $swap
@@ -142,7 +164,8 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    set same [expr {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]}]
+    set same [expr {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]
+        && ![dict exists $late_nets $name]}]
     # Repair moves that are tried and taken back leave a net as it was but without its wire.
     if {$same && ([$net getWire] ne "NULL" || ![dict exists $routed $name])} {
         continue
