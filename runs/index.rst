@@ -22,6 +22,8 @@ P8     afg_port    286fc35      GDS, S3         +9.2        0         +4.3      
 P9     afg_port    085db27      GDS, S4         -4.2        -0.006    +4.3      0         0 (1)  28,837 / 56.6%
 P10    afg_port    3f5eaba      GDS, S5 (PASS)  +7.3        0         +4.3      0         0 (1)  28,837 / 56.6%
 P11    afg_port    37375b4      GDS, S6 (PASS)  +7.3        0         +4.3      0         0 (1)  28,837 / 56.6%
+P12    afg_port    e34fa51      GDS, S7 (PASS)  +7.3        0         +4.3      0         0 (1)  28,837 / 56.6% (10)
+P12a   afg_port    (11)         ECO, stopped    -8.4        --        +3.1      0         --     --
 T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
                    commit
 T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
@@ -46,6 +48,7 @@ T7h    afg_top     (9)          placement       -333.6      -168.3    --        
 T8     afg_top     ad673d2      placement,      --          --        --        --        --     --
                                 stopped
 T9     afg_top     c1f5d37      global route    -5.5        --        +11.6     0         --     --
+T10    afg_top     e34fa51      GDS             -34.9       -0.035    -13.7     0         0      37,546 / 77.6% (2)(10)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
 (1) P5: hold with ideal clocks, before any hold repair. P6: the router's violations; the sign-off's drc passes.
@@ -58,6 +61,10 @@ T9     afg_top     c1f5d37      global route    -5.5        --        +11.6     
 (8) Trials on 37375b4 in their own worktree, not committed, each stopped (``top_backend.rst``, T6): T6a the
     ECO with a 5 ps setup margin, before its reroute; T6b clock wires of at most 50 um and a placement region for
     the malformed counter, after the tree's repair; T6c the region alone, at global route.
+(10) Built from an empty folder on a new machine; the partition's inputs are those of 37375b4. Timing of P12 is
+     the sign-off's (S7), of T10 the sign-off's at SS and FF.
+(11) P12 with a clock buffer at the partition's clock pin (worktree, not committed): the routed database at
+     -8.4 ps, and the ECO stopped when its swap round resized a cell (``top_closure.rst``).
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan
     stage (DPL-0036). T8 stopped in global placement on RSZ-2002.
@@ -87,6 +94,8 @@ M3     afg_top     09a275c      27 of 30                        18 of 20
 M4     afg_port    286fc35      29 of 30                        20 of 20 (in S3)
 M5     afg_port    37375b4      29 of 30                        20 of 20 (in S6)
 M6     afg_top     37375b4      27 of 30                        18 of 20 (in T6)
+M7     afg_port    e34fa51      30 of 30                        20 of 20 (in S7)
+M8     afg_top     e34fa51      28 of 30                        18 of 20 (in T10)
 =====  ==========  ===========  ==============================  ==============================
 
 (4) Measured on the working tree just before the bench commit that followed it (the top-k run for M1b, the

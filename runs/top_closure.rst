@@ -195,3 +195,75 @@ router found no overflow. The clock tree's hold repair more than doubled because
 the partition's derates: the descriptor inputs' hold at SS rose from 75.8 to 95.1 ps at ``desc_data[10]``, and each
 of the 576 descriptor pins of the row takes buffers in the south strip. Detailed routing, the ECO and sign-off were
 not run.
+
+Rebuild on a new machine: P12, S7 and T10
+-----------------------------------------
+
+The build folder was lost with its machine, so both levels were built again from an empty folder on a faster one.
+The partition (P12, its inputs unchanged since 37375b4) took 56 minutes to GDS and views, and its sign-off S7
+(``signoff run signoff/afg_port.toml -j 4``, 27 minutes) gave SIGNOFF PASS with the figures of S6: setup +7.3 ps,
+hold +4.3 ps, IR 0.29% and 0.23%, 78.8 mW. The shift views equal the func views within 0.00064 ps (``make
+check-shift-views``).
+
+T10 is the main line at e34fa51: T9's flow with the sequencer's copies on their partitions' taps. It placed
+exactly as T9 (-71.5 ps) and ran to GDS in 100 minutes:
+
+==============================  ===============  ===============  ========================================
+stage                           setup SS (ps)    hold FF (ps)     note
+==============================  ===============  ===============  ========================================
+placement                       -71.5            --               as T9
+clock tree and repair           +2.0             +14.6            2,104 hold buffers
+global route, before repair     -90.5            -5.1             no overflow, 517,813 um
+global route, after repair      +7.7             +12.0
+detailed route, extracted       -36.2            -18.4            0 violations, 442,737 um
+ECO, rerouted and extracted     -34.9            -13.7            176 hold buffers, 47 cells resized
+sign-off                        -34.9            -13.7            the flow's extraction agrees to 0.1 ps
+==============================  ===============  ===============  ========================================
+
+Sign-off of T10 (``signoff run signoff/afg_top.toml -j 8``, 84 minutes beside T11's layout run) ended SIGNOFF FAIL
+with 26 checks passed, among them drc, LVS, routing, grid, IR, power (649.9 mW), placement, bench, coverage,
+mutants (28 of 30 and 18 of 20, the survivors of T6), equivalence, crossings and gate simulation. The misses:
+
+::
+
+    FAIL  electrical   7 of 13 items passed, 2529 s
+            fail slew/func/SS: 3 pins over; worst _39166_/A2 0.3266 ns (at most 0.32), _36286_/A2 0.3251 ns (at most 0.32)
+    OPEN  slack        27 of 30 items passed, 2532 s
+            fail setup/func/SS: -0.034863 ns (at least 0), malformed[5]_reg/QN to malformed[30]_reg/D; 1 of 11973 endpoints miss
+            fail hold/func/FF: -0.013727 ns (at least 0), u_port2/exp_data[7] to g_slice[2].data_q[7]_reg/D; 21 of 11988 endpoints miss
+
+Each has one cause:
+
+* Setup. The counter's registers sit in the channel between ports 3 and 4, bits 0 to 19, 30 and 31 at y 165 to
+  178 um and bits 20 to 29 at y 30 to 36 um. Each bit feeds the signature FIFO's storage registers, and those of
+  bits 20 to 29 stand at the channel's south end. The increment therefore runs 130 um down the channel and back.
+* Hold. The 21 endpoints are slice registers of ports 2 and 3 that placement put in the centre's span, so they hang
+  on the centre branch, whose leaves see the clock at 460 ps at FF, against 223 ps at the partition's pin and
+  207 ps inside it to ``exp_data``. The ECO repaired them to 0 ps with the new buffers' nets on wire-load
+  estimates (EST-0027), and their reroute lost 13.7 ps.
+* Slew. ``net6970`` (28 AO21 inputs in a box of 30 by 35 um) carries 33 fF of wire. Its BUFx10 shows 38 ps, and
+  its farthest loads 327 ps. The ECO's ``repair_design`` judges slew at the driver and passed it.
+
+    OPEN  clocks       11 of 16 items passed, 4475 s
+            fail port_skew/func/SS/core_clk: 0.18287 ns (at most 0.04), u_pwr_seq.g_copy[6].u_iso_open/CLK
+                 at 0.4465, mean 0.6294; 4 of 14 port registers over
+            fail slew/func/TT: 60.151 ps (at most 60), g_slice[6].slot_q[2]_reg/CLK; 2 of 5644 pins over
+
+* Port skew. Moving the sequencer's copies onto their partitions' taps made it worse: 182.9 ps against T6's 42.3.
+  A tap branch is balanced by its mean, and each slice's registers spread up to 500 um from their tap, so the
+  isolation register beside the tap sees the clock 183 ps before the mean of the 14 port registers. The cause
+  is placement (class 1): the copies cannot share a branch with registers that stand that far away. Not fixed.
+* Clock-pin slew: 60.2 ps at TT on 2 pins against 60 (T6 81.4 ps), on a slice leaf net.
+
+The grid by region passed sign-off's IR, grid and drc checks on its first routed run:
+
+=======  ===========  ==============  ==================  ======================
+rail     T6 grid      T10, region     limit               margin under the limit
+=======  ===========  ==============  ==================  ======================
+VDD_SW   1.94%        1.32%           2.0%                34%
+VSS      1.63%        1.31%           2.0%                35%
+VDD_AO   1.29%        0.99%           2.0%                50%
+=======  ===========  ==============  ==================  ======================
+
+The maps in ``runs/ir/afg_top`` are T10's (``make check-ir-maps``); T6's are in the history at f4c0d7c. The
+VDD_SW map shows the eight partition pins only, since no top cell draws that rail.
