@@ -267,3 +267,13 @@ VDD_AO   1.29%        0.99%           2.0%                50%
 
 The maps in ``runs/ir/afg_top`` are T10's (``make check-ir-maps``); T6's are in the history at f4c0d7c. The
 VDD_SW map shows the eight partition pins only, since no top cell draws that rail.
+
+Clock buffer at the partition's clock pin (P12a)
+------------------------------------------------
+
+The second cause of the hierarchical and flat disagreement is the partition's 16 ps of clock wire between its pin
+and its first buffer. P12a took P12's scan database and inserted a BUFx12 at the pin after the tree (worktree,
+not committed). The tree and its repair came out as P12's (setup +6.31 against +6.35 ps, hold +5.89 against
++5.92 ps), and the latency's spread fell from 155 to 140 ps at SS. The routed database read -8.4 ps against P12's
++2.5 ps, the ECO's reroute -30.9 ps, and its swap round then resized one cell across footprints, which the ECO
+script refuses, so the run stopped there. The buffer is not on the main line; class 5 stays open.
