@@ -404,7 +404,8 @@ runs/afg_top_layout.png: build/afg_top/stamps/picture
 		$(OPENROAD) flow/views/picture_top.tcl 2>&1 | tee build/afg_top/picture.log
 	$(PYTHON_EXE) flow/views/picture_top.py build/afg_top/picture.csv $@
 
-# Each view read back by a tool that did not write it, then a damaged copy of each, which must fail.
+# The GDS, LEF, pin order and Liberty models read back by a tool that did not write them, then a damaged copy of
+# each, which must fail. The netlists, SPEF, SDC, UPF and IR maps are copies of files that other checks read.
 check-views: views
 	mkdir -p $(CHECKS)/views_bad/lib
 	$(PYTHON_EXE) tests/check_views.py --views $(VIEWS)
