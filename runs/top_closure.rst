@@ -277,3 +277,34 @@ not committed). The tree and its repair came out as P12's (setup +6.31 against +
 +5.92 ps), and the latency's spread fell from 155 to 140 ps at SS. The routed database read -8.4 ps against P12's
 +2.5 ps, the ECO's reroute -30.9 ps, and its swap round then resized one cell across footprints, which the ECO
 script refuses, so the run stopped there. The buffer is not on the main line; class 5 stays open.
+
+The counter kept together, a hold margin and late loads rerouted: T11
+----------------------------------------------------------------------
+
+T11 (commit 0e19c2b, merged into the main line) answers T10's three timing misses at their causes:
+
+* The scan stage brings the counter's 32 registers and the 122 gates that only they read to the registers'
+  median before the chains are stitched; 50 cells moved, the farthest 130 um, and legalisation moved none more
+  than 2.5 um. The FIFO's load wires take the distance instead, on a register-to-register hop.
+* The ECO repairs hold with a 15 ps margin (``ECO_HOLD_MARGIN``), since T10's reroute took 13.7 ps back.
+* The ECO routes again every net with a load over the slew limit less its margin (288 ps); it found six.
+  Buffering those loads with ``insert_buffer`` crashed OpenROAD (signal 11 in insertBufferBeforeLoads, on T10's
+  database with its SPEF read), so the net's wire is taken away and routed afresh instead.
+
+T11 took T10's placement and ran from the scan stage:
+
+==============================  ===============  ===============  ========================================
+stage                           setup SS (ps)    hold FF (ps)     note
+==============================  ===============  ===============  ========================================
+clock tree and repair           +3.4             +14.5            T10 +2.0 / +14.6
+global route, before repair     -86.5            -7.3             no overflow
+global route, after repair      -7.4             +11.7            519,922 um; worst a scan_out in func
+detailed route, extracted       -40.0            -10.0            444,869 um after the ECO
+ECO, rerouted and extracted     +8.8             +15.0            430 hold buffers, 24 cells resized,
+                                                                  894 nets routed again
+==============================  ===============  ===============  ========================================
+
+The routed database's worst setup path before the ECO was a slice register's (``g_slice[0].field_q[1]``), which
+the ECO mended by sizing; the counter no longer appears among the misses. The ECO's route met DRT-1231 once and
+passed on its second attempt, 50 minutes in all. T11 has 38,078 cells (10.7% SLVT) at 77.6% utilization. Its
+clock tree is T10's in design, so the port skew of the sequencer's copies stays open.
