@@ -49,6 +49,7 @@ T8     afg_top     ad673d2      placement,      --          --        --        
                                 stopped
 T9     afg_top     c1f5d37      global route    -5.5        --        +11.6     0         --     --
 T10    afg_top     e34fa51      GDS             -34.9       -0.035    -13.7     0         0      37,546 / 77.6% (2)(10)
+T11    afg_top     0e19c2b      GDS             +8.8        0         +15.0     0         0      38,078 / 77.6% (2)(12)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
 (1) P5: hold with ideal clocks, before any hold repair. P6: the router's violations; the sign-off's drc passes.
@@ -65,6 +66,8 @@ T10    afg_top     e34fa51      GDS             -34.9       -0.035    -13.7     
      the sign-off's (S7), of T10 the sign-off's at SS and FF.
 (11) P12 with a clock buffer at the partition's clock pin (worktree, not committed): the routed database at
      -8.4 ps, and the ECO stopped when its swap round resized a cell (``top_closure.rst``).
+(12) T10's placement, from the scan stage on. Timing from the sign-off's slack check run alone (``--only
+     slack,clocks,electrical``); the full sign-off has not run on T11.
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan
     stage (DPL-0036). T8 stopped in global placement on RSZ-2002.

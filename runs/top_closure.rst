@@ -308,3 +308,23 @@ The routed database's worst setup path before the ECO was a slice register's (``
 the ECO mended by sizing; the counter no longer appears among the misses. The ECO's route met DRT-1231 once and
 passed on its second attempt, 50 minutes in all. T11 has 38,078 cells (10.7% SLVT) at 77.6% utilization. Its
 clock tree is T10's in design, so the port skew of the sequencer's copies stays open.
+
+Sign-off's timing on T11 (``signoff run signoff/afg_top.toml --only slack,clocks,electrical -j 12``, in its own
+output folder) agrees with the flow to 0.1 ps. Setup and hold pass in both modes at every corner, and electrical
+passes:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1013 s
+    FAIL  slack        30 of 31 items passed, 1013 s
+            fail pending/*: nothing fails under the pending row afg_top:slack: remove the row
+
+=======  ==============  ==============  ==============
+mode     setup SS (ps)   setup TT (ps)   hold FF (ps)
+=======  ==============  ==============  ==============
+func     +8.8            +158.5          +15.0
+shift    +283.6          +448.6          +15.0
+=======  ==============  ==============  ==============
+
+The pending row for slack is therefore removed. The full sign-off (drc, LVS, IR, routing and the function
+checks) has not run on T11; T10's passed on the same grid and flow but for the counter's 50 cells and the ECO.

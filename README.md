@@ -13,8 +13,10 @@ an empty build folder at e34fa51, with the figures of S5 and S6). The top's late
 e34fa51) passes 26 checks, among them drc, LVS, routing and IR drop on the grid by region (VDD_SW 1.32%, VSS
 1.31%, VDD_AO 0.99% against 2.0%), and misses setup (-34.9 ps on the malformed-packet counter), hold (-13.7 ps on
 21 partition-to-slice paths), slew on 3 pins (327 ps against 320) and the clocks (port skew 182.9 ps against 40,
-clock-pin slew 60.2 ps against 60 on 2 pins). T11 (commit 0e19c2b) keeps the counter together and repairs hold
-with a margin; its figures are in `runs/top_closure.rst`. Flat timing, an own check, fails. The records of the
+clock-pin slew 60.2 ps against 60 on 2 pins). T11 (commit 0e19c2b, the main line's flow) keeps the counter
+together, repairs hold with a margin and reroutes nets with late loads: sign-off's slack and electrical checks,
+run alone on it, pass (setup +8.8 ps, hold +15.0 ps); its clocks keep T10's port skew, and its full sign-off has
+not run. Flat timing, an own check, fails on T10. The records of the
 closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_backend.rst`.
 
 ## Targets and results
@@ -22,7 +24,7 @@ closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_b
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition, routed | setup and hold at SS and FF | setup +7.3 ps, hold +4.3 ps | S7 (as S5, S6) |
-| core clock, top, routed | setup and hold at SS and FF | setup -34.9 ps (1 endpoint, the malformed-packet counter), hold -13.7 ps (21 endpoints) | T10 |
+| core clock, top, routed | setup and hold at SS and FF | setup +8.8 ps, hold +15.0 ps (sign-off's slack check alone); T10 -34.9 ps on the counter and -13.7 ps | T11, T10 |
 | flat timing, top with 8 partitions | setup and hold | setup -68.7 ps (SS, scan_in into port 7 in func), hold -12.0 ps (FF, 24 endpoints) | T6, own check |
 | partition cells, placed / routed | about 25,000 | 25,935 / 28,837 (`TOPK_DEPTH` 7) | P9, P12 |
 | top cells, placed / routed | about 16,000 | 32,337 / 37,546 | T10 |
@@ -34,7 +36,7 @@ closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_b
 | static IR, top share, grid by region | 2.0%, with 15% margin | VDD_SW 1.32%, VSS 1.31%, VDD_AO 0.99% (34%, 35%, 50% margin) | T10 |
 | partition DRC, LVS, routing | no marker beyond a stock block's | pass | S7 |
 | top DRC, LVS, routing, grid, placement, macros | | pass | T10 |
-| top electrical | Liberty's slew, capacitance, fanout | slew 326.6 ps against 320 on 3 pins of one net | T10 |
+| top electrical | Liberty's slew, capacitance, fanout | pass (T10: slew 326.6 ps against 320 on 3 pins of one net) | T11 |
 | chip power, workload | | 649.9 mW | T10 |
 | top clock-pin slew | 60 ps at TT | 60.2 ps on 2 of 5,644 pins | T10 |
 | top port skew | 40 ps | 182.9 ps, 4 of 14 port registers | T10 |
@@ -80,19 +82,20 @@ and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs
 |---|---|---|---|
 | four-state reset | Icarus, no control output unknown after reset | RTL | pass |
 | power cycle | partition outputs unknown while off, then no always-on register or output unknown | RTL | pass |
-| clamps | every VDD_SW output into always-on logic passes its clamp | top `final.v` | pass |
+| clamps | every VDD_SW output into always-on logic passes its clamp | top `final.v` | pass (T10) |
 | scan flush, partition | the four chains | partition `final.v` | pass |
-| scan flush, chip | all 36 chains through the top and eight partition copies (Verilator) | both `final.v` | pass |
+| scan flush, chip | all 36 chains through the top and eight partition copies (Verilator) | both `final.v` | pass (T10, P12) |
 | memory BIST, partition | March C- on the eight macros (Icarus) | partition `final.v` | pass |
-| memory BIST, chip | all 64 macros, each word and bit exercised (Verilator) | both `final.v` | pass |
+| memory BIST, chip | all 64 macros, each word and bit exercised (Verilator) | both `final.v` | pass (T10, P12) |
 | UPF | every name of `upf/afg_top.upf` against the netlist and the grid | top `synth.v` | pass |
 | power cycle, gate level | the same sequence on the top's final netlist (Icarus, kit models), partitions as RTL | top `final.v` | pass (T6, 17 min) |
-| flat timing | `sta` on both netlists and SPEFs, func and shift at SS and FF | both `final.v` | fail: setup -68.7 ps, hold -12.0 ps (T6, old func exception); func SS setup -9.6 ps with the new exception |
+| flat timing | `sta` on both netlists and SPEFs, func and shift at SS and FF | both `final.v` | fail (T10): setup -34.9 ps at SS (the counter, as hierarchically), hold -26.2 ps at FF out of the partitions (hierarchically -13.7 ps); not run on T11 |
 | views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, not in `make checks`) | T6 databases | fail: out-of-partition hold up to 26.5 ps apart |
-| levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass |
-| IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` | sign-off outputs | pass (S6, T6) |
+| levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass (T10, 268,242 cells) |
+| IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` | sign-off outputs | pass (S7, T10) |
+| shift views | the partition's shift views against its func views at SS, TT and FF, within 0.01 ps | partition views | pass (P12, largest difference 0.00064 ps) |
 | floorplan | the partition's macro, pin and halo rules | partition `place.odb` | pass (in CI) |
-| floorplan, top | pin order and sides, partition row and spacing, bump lattice by rail, routing layers, M6 straps joined to M7 | top `final.odb`; in CI the grid on the placed partition's views | pass (T6 final, CI on c1f5d37) |
+| floorplan, top | pin order and sides, partition row and spacing, bump lattice by rail, routing layers, M6 straps joined to M7 | top `final.odb`; in CI the grid on the placed partition's views | pass (T10 final, CI on c1f5d37) |
 
 Each check fails on a missing tool or file, a crash, a time-out or a missing result line, and `make checks` runs
 each on its bad case in `tests/cases/` and requires the failure it looks for.
@@ -131,12 +134,11 @@ Closed:
   views and their read-backs, the layout picture, and the UPF and own checks listed above.
 
 Open (each sign-off item with its figure in `signoff/pending`):
-- The top has no SIGNOFF PASS. In T10: setup -34.9 ps on the malformed-packet counter, whose bits 20 to 29 the
-  signature FIFO's storage pulled 130 um south; hold -13.7 ps on 21 paths from ports 2 and 3 into slice registers
-  on the centre branch; slew 326.6 ps against 320 on three loads of one detoured net; port skew 182.9 ps against
-  40, since the sequencer's copies now hang on their partitions' taps, whose branches also carry slice registers
-  up to 500 um away; clock-pin slew 60.2 ps against 60 on two pins. T11 answers the first three in the flow
-  (`runs/top_closure.rst`). The record row waits for the rest.
+- The top has no SIGNOFF PASS. Its clocks miss in T10: port skew 182.9 ps against 40, since the sequencer's
+  copies now hang on their partitions' taps, whose branches also carry slice registers up to 500 um away, and
+  clock-pin slew 60.2 ps against 60 on two pins. T10's setup (-34.9 ps, the counter), hold (-13.7 ps) and slew
+  (3 pins) misses are answered in T11, whose slack and electrical checks pass; T11's full sign-off has not run.
+  The record row waits for the rest.
 - Placement does not follow the floorplan (class 1 of the closure work): the slices' registers stand up to 500 um
   from their partitions, so they cannot hang on their partitions' taps, and the isolation registers cannot share
   a branch with them. Placement regions over-packed the centre in every trial (T7).
