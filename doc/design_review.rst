@@ -183,6 +183,18 @@ judged by it.
      - None yet: the sign-off's drop analysis on the placed regions decides.
      - the top's IR check and the VDD_AO map
 
+Known weaknesses of the benches
+-------------------------------
+
+Found while the integration notes were written from the RTL and the bench, and not yet answered by a test:
+
+* ``test=power`` requires ``pwr_ack`` to fall at least 18 cycles after ``pwr_req``. The sequencer alone, with the
+  merge idle, takes 22 (the step from ON to DRAIN, two cycles in DRAIN and the ``pwr_ack`` register come on top of
+  the 2, 4, 8 and 4 that the bound counts), so a change that shortened the sequence by up to four cycles would
+  pass.
+* The bench holds descriptors back for three cycles after ``pwr_ack`` rises, so whether one that arrives in those
+  cycles is counted, as the interface promises, is never exercised.
+
 Mutants that no port shows
 --------------------------
 
