@@ -53,21 +53,31 @@ T11    afg_top     0e19c2b      GDS             +8.8        0         +15.0     
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
 (1) P5: hold with ideal clocks, before any hold repair. P6: the router's violations; the sign-off's drc passes.
+
 (2) The partitions count as macros in the top's utilization.
+
 (3) The RTL of e8191f7 but for the clock-crossing FIFO's write, which that commit rewrote with the same function.
+
 (5) RTL of 7667cc3; flow and constraints of 2ba45fc to 286fc35, timing from the routed database extracted
     (flow), with the ECO stopped. TNS is flat timing's at SS.
+
 (6) RTL of 7667cc3. Timing from the sign-off run (T5 and T6); TNS is the sign-off's at SS.
+
 (7) At global route; T5's build folder was lost with its machine before the final count was noted.
+
 (8) Trials on 37375b4 in their own worktree, not committed, each stopped (``top_backend.rst``, T6): T6a the
     ECO with a 5 ps setup margin, before its reroute; T6b clock wires of at most 50 um and a placement region for
     the malformed counter, after the tree's repair; T6c the region alone, at global route.
+
 (10) Built from an empty folder on a new machine; the partition's inputs are those of 37375b4. Timing of P12 is
      the sign-off's (S7), of T10 the sign-off's at SS and FF.
+
 (11) P12 with a clock buffer at the partition's clock pin (worktree, not committed): the routed database at
      -8.4 ps, and the ECO stopped when its swap round resized a cell (``top_closure.rst``).
+
 (12) T10's placement, from the scan stage on. Timing from the sign-off's slack check run alone (``--only
      slack,clocks,electrical``); the full sign-off has not run on T11.
+
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan
     stage (DPL-0036). T8 stopped in global placement on RSZ-2002.

@@ -60,7 +60,7 @@ T7c    as T7b, regions released before legalisation                         -1,0
                                                                             regions, and a merge path crossed the
                                                                             strip three times
 T7d    as T7c, trial repairs taken back, review fixes (L2, L3)              GPL-0307 divergence
-T7e    as T7d with the trial repairs kept and their buffers removed after  -891 ps
+T7e    as T7d, trial repairs kept and their buffers removed after           -891 ps
 T7f    as T7d without routability mode                                      -1,010 ps: the core reset's shared
                                                                             buffers went to the slices and back
 T7g    as T7f, gates shared with the centre stay in the centre              -652.9 ps
