@@ -244,6 +244,10 @@ Each has one cause:
 * Slew. ``net6970`` (28 AO21 inputs in a box of 30 by 35 um) carries 33 fF of wire. Its BUFx10 shows 38 ps, and
   its farthest loads 327 ps. The ECO's ``repair_design`` judges slew at the driver and passed it.
 
+The clock check:
+
+::
+
     OPEN  clocks       11 of 16 items passed, 4475 s
             fail port_skew/func/SS/core_clk: 0.18287 ns (at most 0.04), u_pwr_seq.g_copy[6].u_iso_open/CLK
                  at 0.4465, mean 0.6294; 4 of 14 port registers over
