@@ -332,3 +332,13 @@ shift    +283.6          +448.6          +15.0
 
 The pending row for slack is therefore removed. The full sign-off (drc, LVS, IR, routing and the function
 checks) has not run on T11; T10's passed on the same grid and flow but for the counter's 50 cells and the ECO.
+
+The clock check of the same run finished after the rest: clock-pin slew passes, and port skew stays open at
+183.6 ps (``u_pwr_seq.g_copy[6].u_iso_open`` at 432.5 ps against a mean of 616.0 ps at SS, 3 of 14 port registers
+over):
+
+::
+
+    OPEN  clocks       13 of 16 items passed, 2324 s
+            fail port_skew/func/SS/core_clk: 0.18356 ns (at most 0.04), u_pwr_seq.g_copy[6].u_iso_open/CLK at 0.4325,
+                 mean 0.616; 3 of 14 port registers over

@@ -15,8 +15,8 @@ e34fa51) passes 26 checks, among them drc, LVS, routing and IR drop on the grid 
 21 partition-to-slice paths), slew on 3 pins (327 ps against 320) and the clocks (port skew 182.9 ps against 40,
 clock-pin slew 60.2 ps against 60 on 2 pins). T11 (commit 0e19c2b, the main line's flow) keeps the counter
 together, repairs hold with a margin and reroutes nets with late loads: sign-off's slack and electrical checks,
-run alone on it, pass (setup +8.8 ps, hold +15.0 ps); its clocks keep T10's port skew, and its full sign-off has
-not run. Flat timing, an own check, fails on T10. The records of the
+run alone on it, pass (setup +8.8 ps, hold +15.0 ps), and so does its clock-pin slew; port skew stays at 183.6 ps,
+and its full sign-off has not run. Flat timing, an own check, fails on T10. The records of the
 closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_backend.rst`.
 
 ## Targets and results
@@ -38,8 +38,8 @@ closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_b
 | top DRC, LVS, routing, grid, placement, macros | | pass | T10 |
 | top electrical | Liberty's slew, capacitance, fanout | pass (T10: slew 326.6 ps against 320 on 3 pins of one net) | T11 |
 | chip power, workload | | 649.9 mW | T10 |
-| top clock-pin slew | 60 ps at TT | 60.2 ps on 2 of 5,644 pins | T10 |
-| top port skew | 40 ps | 182.9 ps, 4 of 14 port registers | T10 |
+| top clock-pin slew | 60 ps at TT | pass (T10: 60.2 ps on 2 of 5,644 pins) | T11 |
+| top port skew | 40 ps | 183.6 ps, 3 of 14 port registers (T10 182.9 ps) | T11 |
 | partition power, workload | | 78.8 mW, macros 56.4 mW | S7 |
 | descriptors per 1,000 cycles, lowest port / lost | at least 476 / 0 | 476 / 0 | bench `test=workload` |
 | `TOPK_DEPTH` | 6 to 8, planned 8 | 7 | `runs/topk_depth.rst` |
@@ -88,7 +88,7 @@ and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs
 | memory BIST, partition | March C- on the eight macros (Icarus) | partition `final.v` | pass |
 | memory BIST, chip | all 64 macros, each word and bit exercised (Verilator) | both `final.v` | pass (T10, P12) |
 | UPF | every name of `upf/afg_top.upf` against the netlist and the grid | top `synth.v` | pass |
-| power cycle, gate level | the same sequence on the top's final netlist (Icarus, kit models), partitions as RTL | top `final.v` | pass (T6, 17 min) |
+| power cycle, gate level | the same sequence on the top's final netlist (Icarus, kit models), partitions as RTL | top `final.v` | pass (T10) |
 | flat timing | `sta` on both netlists and SPEFs, func and shift at SS and FF | both `final.v` | fail (T10): setup -34.9 ps at SS (the counter, as hierarchically), hold -26.2 ps at FF out of the partitions (hierarchically -13.7 ps); not run on T11 |
 | views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, not in `make checks`) | T6 databases | fail: out-of-partition hold up to 26.5 ps apart |
 | levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass (T10, 268,242 cells) |
@@ -136,8 +136,9 @@ Closed:
 Open (each sign-off item with its figure in `signoff/pending`):
 - The top has no SIGNOFF PASS. Its clocks miss in T10: port skew 182.9 ps against 40, since the sequencer's
   copies now hang on their partitions' taps, whose branches also carry slice registers up to 500 um away, and
-  clock-pin slew 60.2 ps against 60 on two pins. T10's setup (-34.9 ps, the counter), hold (-13.7 ps) and slew
-  (3 pins) misses are answered in T11, whose slack and electrical checks pass; T11's full sign-off has not run.
+  clock-pin slew 60.2 ps against 60 on two pins. T10's setup (-34.9 ps, the counter), hold (-13.7 ps), slew
+  (3 pins) and clock-pin slew misses are answered in T11, whose slack, electrical and clock-pin slew pass; its port
+  skew is 183.6 ps, and its full sign-off has not run.
   The record row waits for the rest.
 - Placement does not follow the floorplan (class 1 of the closure work): the slices' registers stand up to 500 um
   from their partitions, so they cannot hang on their partitions' taps, and the isolation registers cannot share
