@@ -131,7 +131,8 @@ Closed:
   21-column bump lattice): signed off in T10 at 1.32%, 1.31% and 0.99% drop against the top's 2.0% share, with
   drc, grid, LVS and routing passing; the IR maps of T10 are in `runs/ir`.
 - The top's floorplan check, the partition's shift views against its func views (`make check-shift-views`), the
-  views and their read-backs, the layout picture, and the UPF and own checks listed above.
+  views and their read-backs (last built on T6's databases; not rebuilt on T10 or T11), the layout picture, and
+  the UPF and own checks listed above.
 
 Open (each sign-off item with its figure in `signoff/pending`):
 - The top has no SIGNOFF PASS. Its clocks miss in T10: port skew 182.9 ps against 40, since the sequencer's
