@@ -71,8 +71,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make picture` | the layout picture above, from the final databases |
 
 A stage is redone when the content of its inputs changes, not their dates. `build/` is a link to a folder
-outside the checkout. `.ci/run` took 25 minutes from a clean clone with an empty HOME (commit c1f5d37, beside a
-layout run of 8 threads). On the present machine, from an empty build folder, the partition took 56 minutes to GDS
+outside the checkout. `.ci/run` took 23 minutes from a clean clone with an empty HOME on the present machine
+(commit 9237882, with nothing else running). On the present machine, from an empty build folder, the partition took 56 minutes to GDS
 and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs took 27 minutes (S7, -j 4) and
 84 minutes (T10, -j 8, beside another layout run).
 
