@@ -179,24 +179,20 @@ foreach register $registers {
     }
 }
 
-# Each clock gate's enable register is clocked from the gate's own tap, so that the enable meets the gate's
-# early clock within the cycle.
-set enable_registers {}
+# Each clock gate's enable comes from the sequencer's clock flop for its partition, which stands beside the gate
+# and joins the partition's branch. Clocked from the tap instead (T11), it was 287 ps early against its own D
+# input, which comes across the strip from the sequencer's state (-375 ps at the first repair in T12's first
+# try). From the branch, the enable leaves about 600 ps after the gate's clock edge and has the rest of the
+# cycle to cross a few microns.
 dict for {port cell} $gate {
     set driver [driving_register [[$cell findITerm ENA] getNet]]
-    if {$driver eq ""} {
-        error "no enable register found for u_port$port's clock gate"
+    if {$driver eq "" || ![regexp {g_copy\\?\[([0-7])\\?\]\.u_clock_on$} [$driver getName] -> copy] || $copy != $port} {
+        error "u_port$port's clock gate is not enabled by the sequencer's copy $port"
     }
-    [$driver findITerm CLK] connect [dict get $tap_of $port]
-    dict set enable_registers [$driver getName] $port
-    puts "clock: [$driver getName] enables u_port$port's clock gate, on its tap"
 }
 
 set branch_sinks {}
 foreach register $registers {
-    if {[dict exists $enable_registers [$register getName]]} {
-        continue
-    }
     set name [$register getName]
     set ports {}
     if {[dict exists $partner $name]} {
@@ -241,8 +237,30 @@ lappend branch_nets [[[$block findBTerm host_clk] getNet] getName]
 # clustering, T4's leaf nets there spanned up to 160 um and broke the clock-pin slew limit at TT (173 ps against
 # 60 on 117 pins), so leaves are clustered within 30 um. Clock wires longer than 75 um get repeaters; the trunk's
 # segments are 68.64 um, so its design stays.
+# The tree builder treats the driver of each net that it is given as a clock gate: it moves the driver to the
+# centre of its sinks and, where a long Steiner edge sets a group of sinks apart, clones the driver for that
+# group on the driver's own input ("clock gate cloning" in TritonCTS). It leaves fixed drivers alone. In T11 it
+# moved clk_branchc 109 um down the channel and the heads of branches 0, 1 and 7 up to 228 um along the strip, and
+# cloned the heads of branches 6 and 7 for one far isolation flop each; the clones hung on the tap ahead of the
+# delay chains below and clocked those flops 184 ps before the mean (sign-off port skew). The heads are held FIRM
+# while the trees are built, so that every branch hangs below its delay chain from the place that the trunk
+# gives it.
+set heads {}
+dict for {branch names} $branch_sinks {
+    set head [$block findInst clk_branch$branch]
+    $head setPlacementStatus FIRM
+    lappend heads $head
+}
 clock_tree_synthesis -clk_nets $branch_nets -root_buf $clock_cell -buf_list $clock_cell \
     -sink_clustering_enable -sink_clustering_max_diameter 30 -sink_clustering_size 16
+foreach head $heads {
+    $head setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    if {[string match {clone_[0-9]*_clk_branch*} [$inst getName]]} {
+        error "the tree builder cloned a branch head: [$inst getName]"
+    }
+}
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -303,6 +321,28 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     detailed_placement
     estimate_parasitics -placement
+}
+
+# The sequencer's copies against the mean of the top's core registers at the slow corner, placement estimates
+proc core_arrival {name} {
+    set vertex [lindex [[sta::find_pin $name/CLK] vertices] 0]
+    return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] core_clk slow]}]
+}
+set sum 0.0
+set count 0
+dict for {branch names} $branch_sinks {
+    foreach name $names {
+        set sum [expr {$sum + [core_arrival $name]}]
+        incr count
+    }
+}
+set core_mean [expr {$sum / $count}]
+foreach register $registers {
+    set name [$register getName]
+    if {[string match {u_pwr_seq.g_copy*} [string map {\\ {}} $name]]} {
+        puts [format "clock: %s at %.1f ps, %+.1f ps from the mean of %d registers" $name [core_arrival $name] \
+            [expr {[core_arrival $name] - $core_mean}] $count]
+    }
 }
 
 report_clock_skew

@@ -84,6 +84,42 @@ puts [format "scan: counter of %d registers and %d gates, %d moved to (%.1f, %.1
     [expr {[dict size $counter] - $counter_registers}] $moved [ord::dbu_to_microns $centre_x] \
     [ord::dbu_to_microns $centre_y]]
 
+# sequencer copies
+# The power sequencer keeps one clock, reset and isolation flop for each partition so that each copy can sit
+# above its partition (afg_pwr_seq). The global placer leaves them beside the sequencer's logic: in T11 the
+# isolation flop of copy 6 stood 150 um west of its partition's clock pin, copy 7's 130 um, and copy 1's at the
+# end of a leaf wire that took two repeaters. Their clocks then came 184 ps early and 120 ps late against the mean
+# of the registers on port paths (sign-off port skew, T11). Each copy's three flops are put beside its partition's
+# clock pin, two rows above the partition's north edge, where its clock gate and tap stand; legalisation below
+# finds them sites. Their D inputs come from the sequencer's state, a register-to-register hop across the strip.
+set pin_x {}
+set partition_top {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_port([0-7])$} [$inst getName] -> port]} {
+        set box [[$inst findITerm core_clk] getBBox]
+        dict set pin_x $port [expr {([$box xMin] + [$box xMax]) / 2}]
+        dict set partition_top $port [[$inst getBBox] yMax]
+    }
+}
+if {[dict size $pin_x] != 8} {
+    error "found [dict size $pin_x] partitions, not 8"
+}
+set copies 0
+foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_pwr_seq\.g_copy\[([0-7])\]\.u_(clock_on|reset_on|iso_open)$} $plain -> port flop]} {
+        continue
+    }
+    set offset [dict get {clock_on 3.0 reset_on 5.0 iso_open 7.0} $flop]
+    $inst setLocation [expr {[dict get $pin_x $port] + [ord::microns_to_dbu $offset]}] \
+        [expr {[dict get $partition_top $port] + [ord::microns_to_dbu 0.54]}]
+    incr copies
+}
+if {$copies != 24} {
+    error "found $copies flops of the sequencer's copies, not 24"
+}
+puts "scan: $copies flops of the sequencer's copies put over their partitions"
+
 # flop swap
 # As in the partition, each DFFHQN becomes its SDFH twin with the same name, place and nets. SDFH has only
 # QN, so each chain inverts from one flop to the next.
