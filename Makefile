@@ -344,7 +344,7 @@ check-mbist-top:
 		grep -q 'MBIST FAIL: mbist_fail = 1' $(CHECKS)/mbist_top_$${case%:*}.log || exit 1; \
 	done
 
-# Shift views against func views at every corner, since the top's sign-off times shift mode on the func views.
+# Shift views against func views at every corner, as a check on the views that the top's shift corners read.
 # The bad case's SS shift view has the clock-to-output delay of exp_valid 1 ps longer at the smallest load.
 check-shift-views: $(PORT_VIEWS) $(PORT_SHIFT_VIEWS)
 	mkdir -p $(CHECKS)/shift_views_bad
@@ -403,6 +403,20 @@ runs/afg_top_layout.png: build/afg_top/stamps/picture
 	ODB=build/afg_top/final.odb PORT_ODB=build/afg_port/final.odb PICTURE_CSV=build/afg_top/picture.csv \
 		$(OPENROAD) flow/views/picture_top.tcl 2>&1 | tee build/afg_top/picture.log
 	$(PYTHON_EXE) flow/views/picture_top.py build/afg_top/picture.csv $@
+
+# Hold buffers of the top's final database by the class of path they sit on, and the worst hold paths at FF, one
+# mode a session. The bad case names a database that is not there.
+.PHONY: report-hold-classes
+report-hold-classes:
+	mkdir -p build/reports
+	for mode in func shift; do \
+		HOLD_MODE=$$mode HOLD_ODB=build/afg_top/final.odb HOLD_SPEF=build/afg_top/final.spef \
+			HOLD_OUT=build/reports/hold_classes_$$mode.txt $(OPENROAD) flow/views/hold_classes.tcl \
+			> build/reports/hold_classes_$$mode.log 2>&1 || exit 1; \
+	done
+	! env $$(cat tests/cases/hold_classes_missing_odb.env) HOLD_OUT=build/reports/hold_classes_bad.txt \
+		$(OPENROAD) flow/views/hold_classes.tcl > build/reports/hold_classes_bad.log 2>&1
+	grep -q 'hold_classes FAIL: HOLD_ODB: .* is missing or empty' build/reports/hold_classes_bad.log
 
 # The GDS, LEF, pin order and Liberty models read back by a tool that did not write them, then a damaged copy of
 # each, which must fail. The netlists, SPEF, SDC, UPF and IR maps are copies of files that other checks read.
