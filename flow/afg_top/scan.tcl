@@ -86,12 +86,14 @@ puts [format "scan: counter of %d registers and %d gates, %d moved to (%.1f, %.1
 
 # sequencer copies
 # The power sequencer keeps one clock, reset and isolation flop for each partition so that each copy can sit
-# above its partition (afg_pwr_seq). The global placer leaves them beside the sequencer's logic: in T11 the
+# near what it drives (afg_pwr_seq). The global placer leaves them beside the sequencer's logic: in T11 the
 # isolation flop of copy 6 stood 150 um west of its partition's clock pin, copy 7's 130 um, and copy 1's at the
 # end of a leaf wire that took two repeaters. Their clocks then came 184 ps early and 120 ps late against the mean
-# of the registers on port paths (sign-off port skew, T11). Each copy's three flops are put beside its partition's
-# clock pin, two rows above the partition's north edge, where its clock gate and tap stand; legalisation below
-# finds them sites. Their D inputs come from the sequencer's state, a register-to-register hop across the strip.
+# of the registers on port paths (sign-off port skew, T11). The clock and reset flops go beside the partition's
+# clock pin, two rows above its north edge, where the clock gate and the port_rst pin are. The isolation flop goes
+# to the centre of its partition's clamps, which stand with the slice's registers: put over the partition as well
+# (T12), copy 7's fanout to the clamps up to 500 um away missed setup by 35.6 ps at global route. Legalisation
+# below finds them sites, and their D inputs come from the sequencer's state on register-to-register hops.
 set pin_x {}
 set partition_top {}
 foreach inst [$block getInsts] {
@@ -104,21 +106,44 @@ foreach inst [$block getInsts] {
 if {[dict size $pin_x] != 8} {
     error "found [dict size $pin_x] partitions, not 8"
 }
+
+set clamp_sum {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clamp([0-7])\.} [$inst getName] -> port]} {
+        lassign [$inst getLocation] x y
+        if {![dict exists $clamp_sum $port]} {
+            dict set clamp_sum $port {0 0 0}
+        }
+        lassign [dict get $clamp_sum $port] count sum_x sum_y
+        dict set clamp_sum $port [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    }
+}
+if {[dict size $clamp_sum] != 8} {
+    error "found the clamps of [dict size $clamp_sum] partitions, not 8"
+}
+
 set copies 0
 foreach inst [$block getInsts] {
     set plain [string map {\\ {}} [$inst getName]]
     if {![regexp {^u_pwr_seq\.g_copy\[([0-7])\]\.u_(clock_on|reset_on|iso_open)$} $plain -> port flop]} {
         continue
     }
-    set offset [dict get {clock_on 3.0 reset_on 5.0 iso_open 7.0} $flop]
-    $inst setLocation [expr {[dict get $pin_x $port] + [ord::microns_to_dbu $offset]}] \
-        [expr {[dict get $partition_top $port] + [ord::microns_to_dbu 0.54]}]
+    if {$flop eq "iso_open"} {
+        lassign [dict get $clamp_sum $port] count sum_x sum_y
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        puts [format "scan: %s at the centre of %d clamps, (%.1f, %.1f) um" $plain $count \
+            [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    } else {
+        set offset [dict get {clock_on 3.0 reset_on 5.0} $flop]
+        $inst setLocation [expr {[dict get $pin_x $port] + [ord::microns_to_dbu $offset]}] \
+            [expr {[dict get $partition_top $port] + [ord::microns_to_dbu 0.54]}]
+    }
     incr copies
 }
 if {$copies != 24} {
     error "found $copies flops of the sequencer's copies, not 24"
 }
-puts "scan: $copies flops of the sequencer's copies put over their partitions"
+puts "scan: $copies flops of the sequencer's copies placed"
 
 # flop swap
 # As in the partition, each DFFHQN becomes its SDFH twin with the same name, place and nets. SDFH has only
