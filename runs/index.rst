@@ -50,6 +50,11 @@ T8     afg_top     ad673d2      placement,      --          --        --        
 T9     afg_top     c1f5d37      global route    -5.5        --        +11.6     0         --     --
 T10    afg_top     e34fa51      GDS             -34.9       -0.035    -13.7     0         0      37,546 / 77.6% (2)(10)
 T11    afg_top     0e19c2b      GDS             +8.8        0         +15.0     0         0      38,078 / 77.6% (2)(12)
+T12    afg_top     cd1f121      extracted,      -55.2       --        -10.8     0         --     --
+                                stopped
+T13    afg_top     c2c620a      GDS             +7.5        0         +9.0      0         0      37,000 / 77.6% (2)(13)
+T14    afg_top     aa447ce      GDS             +7.0        0         +5.1      0         0      -- (2)(13)
+T15    afg_top     68a2ef6      ECO, stopped    -94.4       --        -6.6      --        --     -- (13)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
 (1) P5: hold with ideal clocks, before any hold repair. P6: the router's violations; the sign-off's drc passes.
@@ -78,6 +83,9 @@ T11    afg_top     0e19c2b      GDS             +8.8        0         +15.0     
 (12) T10's placement, from the scan stage on. Timing from the sign-off's slack check run alone (``--only
      slack,clocks,electrical``); the full sign-off has not run on T11.
 
+(13) T12 to T15 are recorded in ``top_closure.rst`` (clock-gate cloning and the sequencer's copies). T13 is the
+     main line, signed off as SIGNOFF OPEN (clocks and record). T14 and T15 are on the branch ``t14``, not merged.
+
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan
     stage (DPL-0036). T8 stopped in global placement on RSZ-2002.
@@ -92,7 +100,7 @@ Records:
   on the partition's S5 and S6, and the trials stopped on T6.
 - ``port_run4.rst``: P8 to P11, the denser partition grid, the ECO stage and the sign-offs S3 to S6 (S5 and S6 pass).
 - ``bench_reset_budget.rst``: the host reset test that used up the signature wait budget.
-- ``top_closure.rst``: T7 and T8, placement regions, clock branches and scan order by group, the grid by region,
+- ``top_closure.rst``: T7 to T15, placement regions, clock branches and scan order by group, the grid by region,
   and the views against flat timing.
 
 Function checks (``signoff run ... --only lock,design,bench,mutants``):

@@ -342,3 +342,83 @@ over):
     OPEN  clocks       13 of 16 items passed, 2324 s
             fail port_skew/func/SS/core_clk: 0.18356 ns (at most 0.04), u_pwr_seq.g_copy[6].u_iso_open/CLK at 0.4325,
                  mean 0.616; 3 of 14 port registers over
+
+The tree builder's clock-gate cloning and the sequencer's copies: T12 to T15
+---------------------------------------------------------------------------
+
+T11's port skew came from two flops, and neither cause was the one that e34fa51 assumed. Copy 6's isolation flop
+hung on ``clone_1_clk_branch6``, a BUFx12 that no script of the flow creates. TritonCTS treats the driver of each
+net that it is given as a clock gate (``cloneClockGaters``): it moves that driver to the centre of its sinks, and
+for a group of sinks that a long Steiner edge sets apart it adds a clone on the driver's own input. The branch
+heads are such drivers. In T11 every head left the trunk: ``clk_branchc`` went 109 um down the channel (the
+y 137 um of T10's notes), branch 0's head 228 um east and branch 7's 129 um west. The clones for branches 6 and
+7 hung on the tap ahead of their branch's delay chain, so their isolation flops saw the clock 184 ps before the
+mean. Copy 1's isolation flop stood 150 um from the rest of branch 1, at the end of a leaf that
+``repair_clock_nets`` gave two repeaters, and came 120 ps late.
+
+Each fix was judged at the clock stage and at global route:
+
+* T12 (cd1f121). The heads are held FIRM while the trees are built, since the cloning leaves fixed drivers
+  alone, and the stage stops if a head is cloned. Each copy's three flops are placed beside its partition's clock
+  pin before the chains are stitched, as the RTL intends. The clock gate's enable flop joins the branch rather
+  than the tap: on the tap it was 287 ps early against its own D input, which comes across the strip from the
+  sequencer (-375 ps at the first repair of T12's first try). The copies' clocks came within -23 and +4 ps of
+  the mean at the clock stage, and hold repair took 1,533 buffers against T10's 2,104. Global route read -35.6 ps
+  after repair: copy 7's isolation flop, now over port 7, drove its 73 clamps up to 500 um away, since the slices
+  stand over the centre (class 1). T12 was stopped after its extraction (-55.2 ps setup, -10.8 ps hold).
+* T13 (c2c620a, the main line). The isolation flop goes to the centre of its partition's clamps instead.
+* T14 (branch ``t14``, aa447ce, not merged). After balancing, a copy more than 12 ps off the mean takes a delay
+  buffer or moves to a nearby tree net. At the clock stage all copies then stood within -11.6 and +12.2 ps, and
+  global route read +19.0 ps after repair. Extracted, the isolation flops still came 35 to 61 ps before the mean
+  (``sta`` on T14's final database), as in T13: the estimates at the clock stage miss about 25 ps that the centre
+  branch, which holds 5,068 of the 5,400 registers, gains once routed.
+* T15 (branch ``t14``, 68a2ef6, not merged). The ECO moved six isolation flops to the tree net within 100 um whose
+  registers see the clock nearest the extracted mean. The ECO's repair then made 1,709 changes and 3,412 nets
+  were routed again (T14: 422 and 843), and its swap round stopped at -94.4 ps setup when the resizer changed 4
+  cells across footprints. The isolation flops' fanout to 73 clamps each cannot take a later launch without the
+  slices moving over their partitions.
+
+==============================  ==============  ==============  ==============  =======================
+stage (setup SS / hold FF, ps)  T11             T12             T13             T14
+==============================  ==============  ==============  ==============  =======================
+clock tree and repair           +3.4 / +14.5    +1.6 / +14.8    +0.3 / +14.7    +2.3 / +14.7
+hold buffers at the clock stage 2,104 (T10)     1,533           1,631           1,627
+global route, before repair     -86.5 / -7.3    -89.8 / +8.5    -115.6 / +5.5   -97.9 / +2.5
+global route, after repair      -7.4 / +11.7    -35.6 / +12.0   +4.7 / +11.9    +19.0 / +11.8
+detailed route, extracted       -40.0 / -10.0   -55.2 / -10.8   -48.8 / -18.9   -23.8 / -6.4
+ECO, rerouted and extracted     +8.8 / +15.0    --              +7.5 / +9.0     +7.0 / +5.1
+==============================  ==============  ==============  ==============  =======================
+
+T13's full sign-off (``signoff run signoff/afg_top.toml -j 6``, 103 minutes, the first run whose shift mode reads
+the partition's shift views) ended SIGNOFF OPEN with 28 checks passed, among them slack at every mode and corner
+(setup +7.5 ps, hold +9.0 ps), electrical, drc, LVS, routing, grid, IR, power (649.6 mW), bench, mutants and
+gate simulation. Open are the clocks and the record:
+
+::
+
+    OPEN  clocks       13 of 16 items passed, 3664 s
+            fail port_skew/func/SS/core_clk: 0.056772 ns (at most 0.04), u_pwr_seq.g_copy[7].u_iso_open/CLK at 0.5396,
+                 mean 0.5964; 2 of 14 port registers over
+            fail slew/func/TT: 66.855 ps (at most 60), u_pwr_seq.g_copy[6].u_iso_open/CLK; 8 of 5644 pins over
+    PASS  ir           3 of 3 items passed, 4239 s
+    SIGNOFF OPEN afg_top (not signed off): 28 passed; open: clocks, record
+
+Port skew passes at TT (37.6 ps) and FF (26.8 ps) and misses at SS by 16.8 ps, against 183.6 ps in T11. The
+clock-pin slew is on copy 6's isolation flop, alone at its clamps' centre at the end of a long leaf. Both come
+from the slices standing up to 305 um from their partitions (class 1): the isolation flop cannot sit with its
+partition's branch and with its clamps at once. The IR drop was 1.32% on VDD_SW, 1.31% on VSS and 0.93% on
+VDD_AO, against 2.0%.
+
+Hold buffers by class on T13 at FF (``make report-hold-classes``), against T10:
+
+====  =====================================  ========  ========  =======================
+class path                                   T10       T13       worst slack T13 (ps)
+====  =====================================  ========  ========  =======================
+a     scan link within one branch            749       902       +15.1
+b     scan link between branches or tap      305       209       +11.2
+d     partition output into top register     176       236       +9.0
+f     top register to top register           28        15        +16.2
+g     other (772 descriptor inputs into the  1,640     964       +11.2
+      partitions in T13, 1,521 in T10)
+..    total                                  2,898     2,326
+====  =====================================  ========  ========  =======================
