@@ -41,27 +41,31 @@ build/$(2)/$(3).odb: build/$(2)/stamps/$(3)
 	LEVEL=$(2) openroad -threads $(7) -no_splash -exit $(5) 2>&1 | tee build/$(2)/$(3).log
 endef
 
-# The ECO of a level: $(call eco_stage,target prefix,level,other inputs,settings). The settings are environment
-# variables of flow/lib/eco.tcl (ECO_SLEW_MARGIN, ECO_SETUP_MARGIN, ECO_SETUP_BUFFERS) and count among its
-# inputs. The routed database is extracted in a session of its own; flavour swaps alone are made on it by
-# eco_apply.tcl, and other changes are rerouted. A rerouted database is extracted again and gets a round of
-# setup swaps on its own wires.
+# The ECO of a level: $(call eco_stage,target prefix,level,other inputs,settings,source stage,ECO stage). The
+# settings are environment variables of flow/lib/eco.tcl (ECO_SLEW_MARGIN, ECO_SETUP_MARGIN, ECO_SETUP_BUFFERS)
+# and count among its inputs. The source database (route, or an earlier ECO's) is extracted in a session of its
+# own; flavour swaps alone are made on it by eco_apply.tcl, and other changes are rerouted. A rerouted database
+# is extracted again and gets a round of setup swaps on its own wires.
 define eco_stage
-.PHONY: $(1)-eco
-$(1)-eco: build/$(2)/eco.odb
-build/$(2)/stamps/eco: build/$(2)/route.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl \
+.PHONY: $(1)-$(6)
+$(1)-$(6): build/$(2)/$(6).odb
+build/$(2)/stamps/$(6): build/$(2)/$(5).odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl \
 		flow/lib/eco_route.sh flow/lib/eco_route.tcl flow/lib/eco_free.tcl $(3) FORCE
 	$$(call stamp,$(4))
-build/$(2)/eco.odb: build/$(2)/stamps/eco
-	rm -f build/$(2)/eco.odb build/$(2)/eco_groute.odb build/$(2)/eco_swaps.txt
-	LEVEL=$(2) STAGE=route $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/$(2)/extract_route.log
-	LEVEL=$(2) $(4) openroad -threads 8 -no_splash -exit flow/lib/eco.tcl 2>&1 | tee build/$(2)/eco.log
-	if [ -f build/$(2)/eco_groute.odb ]; then flow/lib/eco_route.sh $(2); \
-	else LEVEL=$(2) SOURCE=route $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 | tee build/$(2)/eco_apply.log; fi
-	if [ -f build/$(2)/eco_groute.odb ]; then \
-		LEVEL=$(2) STAGE=eco $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/$(2)/extract_eco.log && \
-		LEVEL=$(2) ROUND=swap openroad -threads 8 -no_splash -exit flow/lib/eco.tcl 2>&1 | tee build/$(2)/eco_swap.log && \
-		LEVEL=$(2) SOURCE=eco $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 | tee build/$(2)/eco_apply.log; fi
+build/$(2)/$(6).odb: build/$(2)/stamps/$(6)
+	rm -f build/$(2)/$(6).odb build/$(2)/$(6)_groute.odb build/$(2)/$(6)_swaps.txt
+	LEVEL=$(2) STAGE=$(5) $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/$(2)/extract_$(5).log
+	LEVEL=$(2) ECO_SOURCE=$(5) ECO_STAGE=$(6) $(4) openroad -threads 8 -no_splash -exit flow/lib/eco.tcl 2>&1 \
+		| tee build/$(2)/$(6).log
+	if [ -f build/$(2)/$(6)_groute.odb ]; then ECO_STAGE=$(6) flow/lib/eco_route.sh $(2); \
+	else LEVEL=$(2) ECO_STAGE=$(6) SOURCE=$(5) $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 \
+		| tee build/$(2)/$(6)_apply.log; fi
+	if [ -f build/$(2)/$(6)_groute.odb ]; then \
+		LEVEL=$(2) STAGE=$(6) $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/$(2)/extract_$(6).log && \
+		LEVEL=$(2) ECO_SOURCE=$(5) ECO_STAGE=$(6) ROUND=swap openroad -threads 8 -no_splash -exit \
+			flow/lib/eco.tcl 2>&1 | tee build/$(2)/$(6)_swap.log && \
+		LEVEL=$(2) ECO_STAGE=$(6) SOURCE=$(6) $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 \
+			| tee build/$(2)/$(6)_apply.log; fi
 endef
 
 # The run-time technology file names its LEFs by absolute path: KLayout reads them from the DEF's folder,
@@ -105,7 +109,7 @@ $(eval $(call openroad_stage,port,afg_port,scan,build/afg_port/place.odb,flow/af
 $(eval $(call openroad_stage,port,afg_port,cts,build/afg_port/scan.odb,flow/afg_port/clock.tcl,$(PORT_BACKEND),8))
 $(eval $(call openroad_stage,port,afg_port,groute,build/afg_port/cts.odb,flow/lib/groute.tcl,$(PORT_BACKEND),8))
 $(eval $(call openroad_stage,port,afg_port,route,build/afg_port/groute.odb,flow/lib/droute.tcl,$(PORT_BACKEND),8))
-$(eval $(call eco_stage,port,afg_port,$(PORT_BACKEND)))
+$(eval $(call eco_stage,port,afg_port,$(PORT_BACKEND),,route,eco))
 $(eval $(call openroad_stage,port,afg_port,final,build/afg_port/eco.odb,flow/lib/final.tcl,$(PORT_BACKEND),4))
 build/afg_port/final.def build/afg_port/final.v build/afg_port/final.spef: build/afg_port/final.odb
 
@@ -130,12 +134,15 @@ build/afg_port/afg_port_shift_%.lib: build/afg_port/stamps/abstract
 build/afg_port/afg_port_%.lib: build/afg_port/stamps/abstract
 	CORNER=$* $(OPENROAD) flow/afg_port/abstract.tcl 2>&1 | tee build/afg_port/abstract_$*.log
 build/afg_port/afg_port.lef build/afg_port/afg_port_SS.latency: build/afg_port/afg_port_SS.lib
+# each view's early derate, which the top's SDC reads, comes from the view's session
+PORT_DERATES := $(PORT_VIEWS:.lib=.early_derate) $(PORT_SHIFT_VIEWS:.lib=.early_derate)
+$(PORT_DERATES): %.early_derate: %.lib
 
 port-backend: build/afg_port/afg_port.gds $(PORT_VIEWS) $(PORT_SHIFT_VIEWS)
 
 # top level
 
-TOP_SETUP := flow/afg_top/setup.tcl $(KIT_FLOW) build/afg_port/afg_port.lef $(PORT_VIEWS)
+TOP_SETUP := flow/afg_top/setup.tcl $(KIT_FLOW) build/afg_port/afg_port.lef $(PORT_VIEWS) $(PORT_DERATES)
 TOP_FUNC := $(TOP_SETUP) constraints/afg_top.func.sdc
 TOP_BACKEND := flow/afg_top/backend.tcl flow/lib/corners.tcl $(TOP_FUNC) constraints/afg_top.flow.sdc
 
@@ -165,8 +172,14 @@ $(eval $(call openroad_stage,top,afg_top,route,build/afg_top/groute.odb,flow/lib
 # The top's clock trims on the routed database (flow/afg_top/eco_clock.tcl) come ahead of the repair.
 TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_SETUP_BUFFERS=1 ECO_HOLD_MARGIN=15 \
 	ECO_CLOCK=flow/afg_top/eco_clock.tcl
-$(eval $(call eco_stage,top,afg_top,$(TOP_BACKEND) flow/afg_top/eco_clock.tcl,$(TOP_ECO_SETTINGS)))
-$(eval $(call openroad_stage,top,afg_top,final,build/afg_top/eco.odb,flow/lib/final.tcl,$(TOP_BACKEND),4))
+$(eval $(call eco_stage,top,afg_top,$(TOP_BACKEND) flow/afg_top/eco_clock.tcl,$(TOP_ECO_SETTINGS),route,eco))
+# The first ECO's repair times the trimmed clock nets without parasitics, since they are routed only after
+# it: in T16 that left -6.2 ps of hold at FF on copy 0's trimmed isolation flop. A second ECO repairs on the
+# first one's rerouted and extracted database, without trims. Its hold margin allows for the reroute of its own
+# buffers, which it times on estimates, as in the first.
+TOP_ECO2_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15
+$(eval $(call eco_stage,top,afg_top,$(TOP_BACKEND),$(TOP_ECO2_SETTINGS),eco,eco2))
+$(eval $(call openroad_stage,top,afg_top,final,build/afg_top/eco2.odb,flow/lib/final.tcl,$(TOP_BACKEND),4))
 build/afg_top/final.def build/afg_top/final.v build/afg_top/final.spef: build/afg_top/final.odb
 
 .PHONY: top-gds

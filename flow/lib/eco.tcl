@@ -1,9 +1,14 @@
 # Timing ECO of one level on its routed database: repair on extracted parasitics, then reroute what moved.
 # ROUND=repair (the default) reads the routed database; ROUND=swap reads the rerouted ECO database and makes
 # setup swaps within each cell's footprint only, since the reroute changes the wires that the repair timed.
+# ECO_SOURCE names the stage that the repair round reads (route by default) and ECO_STAGE the ECO's own stage
+# (eco by default): a second ECO reads the first one's rerouted and extracted database (ECO_SOURCE=eco,
+# ECO_STAGE=eco2), so that its repair times every net, the first ECO's new ones too, on extracted wires.
 set level $::env(LEVEL)
 set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : "repair"}]
-set source_stage [dict get {repair route swap eco} $round]
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+set source_stage [dict get [list repair $eco_source swap $eco_stage] $round]
 source flow/$level/backend.tcl
 open_stage_corners $level $source_stage
 set ::clock_tree_built 1
@@ -136,7 +141,7 @@ if {$other != 0 && $round eq "swap"} {
     error "eco: the swap round changed $other cells other than by flavour"
 }
 if {$other == 0 && ![dict size $late_nets]} {
-    set channel [open build/$level/eco_swaps.txt w]
+    set channel [open build/$level/${eco_stage}_swaps.txt w]
     foreach swap $swaps {
         puts $channel $swap
     }
@@ -180,8 +185,8 @@ foreach net [$block getNets] {
     incr changed
 }
 puts "eco: $changed nets to reroute"
-global_route -end_incremental -allow_congestion -congestion_report_file build/$level/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file build/$level/${eco_stage}_congestion.rpt
 
 # The detailed route runs in sessions of its own (flow/lib/eco_route.sh), since a second detailed_route in one
 # session starts from a broken state.
-save_stage $level eco_groute
+save_stage $level ${eco_stage}_groute

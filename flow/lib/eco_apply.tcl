@@ -1,13 +1,14 @@
 # Flavour swaps of an ECO, made on the routed (SOURCE=route) or rerouted (SOURCE=eco) database so that every
 # wire stays
 set level $::env(LEVEL)
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
 source flow/$level/setup.tcl
 read_kit_lefs
 read_db [stage_file $level $::env(SOURCE)]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set channel [open build/$level/eco_swaps.txt]
+set channel [open build/$level/${eco_stage}_swaps.txt]
 set count 0
 foreach line [split [read $channel] "\n"] {
     if {$line eq ""} {
@@ -25,4 +26,4 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 puts "eco: $count flavour swaps made"
 
-save_stage $level eco
+save_stage $level $eco_stage

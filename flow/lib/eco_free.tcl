@@ -1,8 +1,9 @@
 # Wires off the nets of a cell whose pin the ECO's detailed route found without an access point
 set level $::env(LEVEL)
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
 source flow/$level/backend.tcl
 read_kit_lefs
-read_db [stage_file $level eco_groute]
+read_db [stage_file $level ${eco_stage}_groute]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -24,4 +25,4 @@ foreach iterm [$inst getITerms] {
 }
 global_route -end_incremental -allow_congestion
 
-save_stage $level eco_groute
+save_stage $level ${eco_stage}_groute

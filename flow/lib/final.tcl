@@ -2,7 +2,11 @@
 set level $::env(LEVEL)
 source flow/$level/backend.tcl
 read_kit_lefs
-read_db [stage_file $level eco]
+# a level's last ECO stage (final_source in its backend.tcl; eco by default)
+if {![info exists final_source]} {
+    set final_source eco
+}
+read_db [stage_file $level $final_source]
 report_cells
 
 # Fill goes in after routing: the kit's fillers hold only the supply rails. Each gap takes the flavour of
