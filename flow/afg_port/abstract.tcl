@@ -144,6 +144,63 @@ puts -nonewline $channel [join $written \n]
 close $channel
 puts "abstract: $view, $replaced checks derated"
 
+# Early derate of the view's clock-to-output arcs
+# write_timing_model writes each clock-to-output arc from the partition's latest path, without derates, and the
+# top derates that arc early like its own cells. The partition's earliest path to the same pin is shorter than
+# the latest by more than the derates' 5% each way, since the kit's minimum pin capacitances and the slews that
+# follow from them shorten every stage (init_done at the slow corner on S8: 451.3 ps early against 524.9 late,
+# where 0.95 and 1.05 of one delay give 474.9 and 524.9). With 0.95 on the arc, hold out of the partition read
+# up to 26.5 ps better than flat timing on T16. So the smallest ratio of each output's earliest arrival (the
+# SDC's derates in place) to its arc (derates set aside, as the model writes it) is the early derate that puts
+# every arc at or under the partition's own earliest path; the top's SDC sets it on the view's cells.
+proc output_arrivals {delay} {
+    set arrivals {}
+    foreach port [get_ports -filter "direction == output"] {
+        foreach edge {rise fall} {
+            set path_end [find_timing_paths -path_delay $delay -${edge}_to $port]
+            if {![llength $path_end]} {
+                continue
+            }
+            set arrival [ps [$path_end data_arrival_time]]
+            set name [get_full_name $port]
+            if {![dict exists $arrivals $name]
+                || ($delay eq "min" ? $arrival < [dict get $arrivals $name] : $arrival > [dict get $arrivals $name])} {
+                dict set arrivals $name $arrival
+            }
+        }
+    }
+    return $arrivals
+}
+set earliest [output_arrivals min]
+unset_timing_derate
+set latest [output_arrivals max]
+set early_derate 1.0
+set early_pin ""
+dict for {pin_name arc} $latest {
+    if {![dict exists $earliest $pin_name] || $arc <= 0.0} {
+        error "$pin_name: no early path, or a clock-to-output arc of $arc ps"
+    }
+    set ratio [expr {[dict get $earliest $pin_name] / $arc}]
+    if {$ratio < $early_derate} {
+        set early_derate $ratio
+        set early_pin $pin_name
+    }
+}
+if {![dict size $latest] || $early_derate < 0.8} {
+    error "early derate $early_derate from [dict size $latest] outputs lies under 0.8"
+}
+# never less derate than the SDC's own 5% (with no parasitics, in CI, the ratio can reach 0.95)
+if {$early_derate > 0.95} {
+    set early_derate 0.95
+}
+# rounded down, so that no arc reads later than its earliest path
+set early_derate [expr {floor($early_derate * 1000.0) / 1000.0}]
+set channel [open $out_dir/$name.early_derate w]
+puts $channel $early_derate
+close $channel
+puts "abstract: early derate $early_derate on $view's clock-to-output arcs, set by $early_pin,\
+    over [dict size $latest] outputs"
+
 if {$mode eq "func" && $corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/afg_port.lef
 }

@@ -19,6 +19,7 @@ if {$mode ni {func shift} || $corner ni {SS TT FF}} {
     error "MODE must be func or shift and CORNER one of SS TT FF, not $mode and $corner"
 }
 file mkdir $out/lib $out/lef $out/sdc
+set view_corners [list $corner]
 
 read_kit_lefs
 read_kit_liberty $corner
