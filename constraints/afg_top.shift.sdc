@@ -21,8 +21,9 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # paths, and its earliest paths are shorter by more than the 5% derate; the view's writer gives the early derate
 # that keeps every such arc at or under the earliest path (flow/afg_port/abstract.tcl, "Early derate"). Sign-off
 # reads its corner's value; a flow session takes the smallest over the corners that it loads (view_corners, set
-# by the flow's scripts). Flat, the partition's cells carry the derates above.
-if {[llength [get_lib_cells -quiet */afg_port]]} {
+# by the flow's scripts). Flat, the partition's cells carry the derates above, and before the partition is built
+# (the early check) its stand-in has no arcs to derate: only a view's library (afg_port_<corner>) takes one.
+if {[llength [get_lib_cells -quiet afg_port_*/afg_port]]} {
     if {[info exists ::env(SIGNOFF_CORNER)]} {
         set view_corners [list [string map {_shift {}} $::env(SIGNOFF_CORNER)]]
     } elseif {[info exists ::view_corners]} {
