@@ -58,6 +58,7 @@ T13    afg_top     c2c620a      GDS             +7.5        0         +9.0      
 T14    afg_top     aa447ce      GDS             +7.0        0         +5.1      0         0      -- (2)(13)
 T15    afg_top     68a2ef6      ECO, stopped    -94.4       --        -6.6      --        --     -- (13)
 T16    afg_top     e0e8045      GDS             +9.4        --        -6.2      0         0      -- (2)(15)
+T17    afg_top     a55117c      GDS, sign-off   +10.2       0         +15.0     0         0      37,147 / 77.6% (2)(16)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
 (1) P5: hold with ideal clocks, before any hold repair. P6: the router's violations; the sign-off's drc passes.
@@ -96,6 +97,12 @@ T16    afg_top     e0e8045      GDS             +9.4        --        -6.2      
 (15) T13's placement, tree and route rebuilt (the routed database as T13's), with the clock trims of
      ``flow/afg_top/eco_clock.tcl`` in the ECO (``top_closure.rst``, section "Top run T16"). Setup is the flow's
      after the ECO, hold the sign-off's slack check at FF in both modes (``--only``, no sign-off).
+
+(16) T16's database with a second ECO on its rerouted and extracted database, and the partition views' early
+     derate on their clock-to-output arcs (``top_closure.rst``, section "The views' clock-to-output arcs, and
+     the second ECO: T17"). The ECO ran by hand in T16's build folder at 62731d7; the sign-off ran at a55117c,
+     which differs from it in the SDC's view condition (58ddb5d) and the pending rows only. Timing is the full
+     sign-off's; its verdict had not come at this row's commit (``top_closure.rst``, "T17's sign-off").
 
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan

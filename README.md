@@ -4,41 +4,42 @@ The attack fingerprint generator of a 3.2 Tb/s DDoS scrubbing ASIC, in ASAP7 at 
 partitions (`afg_port`, on the switched rail VDD_SW) count the header descriptors of one 400 Gb/s port each in
 histograms and top-k tables held in eight SRAM macros. The always-on top level (`afg_top`, on VDD_AO) merges the
 eight ports' tables once an epoch, tests each value's share of a destination's traffic against the host's
-profiles and sends signatures on an AXI4-Stream. In all the block is 267,696 cells as routed (T13, P12) and 64 macros.
+profiles and sends signatures on an AXI4-Stream. In all the block is 267,843 cells as routed (T17, P12) and 64 macros.
 
 ![Routed top level: eight partitions with their macros along the south edge, the top's cells by unit over ports 3 and 4 and down the channel between them, and the clock trunk](runs/afg_top_layout.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The partition is SIGNOFF PASS (S8, rebuilt from
-an empty build folder on a new machine with the figures of S5 to S7; its row in `runs/signoff.csv` is written by
-`signoff run --record`). The top's latest full sign-off (T13, commit
-c2c620a, merged as ce4cec9) is SIGNOFF OPEN: 28 checks pass, among them slack in both modes at every corner
-(setup +7.5 ps, hold +9.0 ps), electrical, drc, LVS, routing and IR drop on the grid by region (VDD_SW 1.32%, VSS
-1.31%, VDD_AO 0.93% against 2.0%). Open are the clocks, port skew 56.8 ps against 40 at SS (TT and FF pass) and
-clock-pin slew 66.9 ps against 60 on 8 pins, both at the sequencer's isolation flops, and the record row that
-waits for a pass. The shift mode now reads the partition's shift views. The records of the closure work are in
-`runs/top_closure.rst`, the earlier sign-offs in `runs/top_backend.rst`.
+Both levels are routed to GDS. The partition is SIGNOFF PASS (S8, rebuilt from an empty build folder on a new
+machine with the figures of S5 to S7; its row in `runs/signoff.csv` is written by `signoff run --record`). The
+top's full sign-off of T17 (commit a55117c, `signoff run signoff/afg_top.toml -j 12 --record`) was still running
+when this README was written: every check that had finished passed, slack in both modes at every corner among
+them (setup +10.2 ps, hold +15.0 ps), clocks (port skew and clock-pin slew, open since T6), electrical, drc,
+LVS, grid, power, the SDC checks, bench, mutants and gate-level simulation; IR drop, routing and the record had
+not reported. Until its verdict and record row land, the top is **not signed off**. Flat timing passes on T17;
+hierarchical and flat timing still part by more than 5 ps on some partition pins, optimistic only on setup into
+the partitions. Release 1.0 is not made. The records of the closure work are in `runs/top_closure.rst`, the
+earlier sign-offs in `runs/top_backend.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition, routed | setup and hold at SS and FF | setup +7.3 ps, hold +4.3 ps | S8 (as S5 to S7) |
-| core clock, top, routed | setup and hold at SS and FF | setup +7.5 ps, hold +9.0 ps, both modes, every corner | T13 |
-| flat timing, top with 8 partitions | setup and hold | setup +3.3 ps (SS), hold -3.6 ps (FF, `u_port2/exp_data[20]` into its slice) | T13, own check |
+| core clock, top, routed | setup and hold at SS and FF | setup +10.2 ps, hold +15.0 ps, both modes, every corner (TT hold +21.7 ps) | T17 |
+| flat timing, top with 8 partitions | setup and hold | setup +7.3 ps (SS), hold +4.3 ps (FF, inside a partition); out of the partitions +14.4 ps | T17, own check |
 | partition cells, placed / routed | about 25,000 | 25,935 / 28,837 (`TOPK_DEPTH` 7) | P9, P12 |
-| top cells, placed / routed | about 16,000 | 32,337 / 37,000 | T10, T13 |
-| all cells, routed | about 216,000 | 267,696 | T13, P12 |
+| top cells, placed / routed | about 16,000 | 32,337 / 37,147 | T10, T17 |
+| all cells, routed | about 216,000 | 267,843 | T17, P12 |
 | partition utilization | 54% | 54.3% placed, 56.6% routed | P9, P12 |
 | die outline | near 4:1 | 1,110.24 x 273.78 um, 303,961.5 um2 (4.06:1) | T10 |
-| SLVT share by count | at most 25% | partition 16.8%, top 11.0% | T13, P12 |
+| SLVT share by count | at most 25% | partition 16.8%, top 11.0% | T17, P12 |
 | static IR, partition share | 0.4% | 0.29% VDD, 0.23% VSS | S8 |
 | static IR, top share, grid by region | 2.0%, with 15% margin | VDD_SW 1.32%, VSS 1.31%, VDD_AO 0.93% (34%, 35%, 54% margin) | T13 |
 | partition DRC, LVS, routing | no marker beyond a stock block's | pass | S8 |
-| top DRC, LVS, routing, grid, placement, macros | | pass | T13 |
-| top electrical | Liberty's slew, capacitance, fanout | pass, worst slew 309.5 ps against 320 | T13 |
+| top DRC, LVS, routing, grid, placement, macros | | pass (T13); T17: DRC, LVS, grid, placement and macros pass, routing not yet reported | T13, T17 |
+| top electrical | Liberty's slew, capacitance, fanout | pass, worst slew 309.5 ps against 320 | T13; T17 passes |
 | chip power, workload | | 649.6 mW | T13 |
-| top clock-pin slew | 60 ps at TT | 66.9 ps on 8 of 5,644 pins, at copy 6's isolation flop (T11: pass) | T13 |
-| top port skew | 40 ps | 56.8 ps at SS, 2 of 14 port registers; TT 37.6 ps, FF 26.8 ps (T11: 183.6 ps) | T13 |
+| top clock-pin slew | 60 ps at TT | pass (T17 sign-off, clocks 16 of 16; T13: 66.9 ps on 8 pins) | T17 |
+| top port skew | 40 ps | pass at SS, TT and FF (T17 sign-off, clocks 16 of 16; T13: 56.8 ps at SS) | T17 |
 | partition power, workload | | 78.8 mW, macros 56.4 mW | S8 |
 | descriptors per 1,000 cycles, lowest port / lost | at least 476 / 0 | 476 / 0 | bench `test=workload` |
 | `TOPK_DEPTH` | 6 to 8, planned 8 | 7 | `runs/topk_depth.rst` |
@@ -71,7 +72,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 A stage is redone when the content of its inputs changes, not their dates. `build/` is a link to a folder
 outside the checkout. `.ci/run` took 23 minutes from a clean clone with an empty HOME on the present machine
-(commit ce4cec9, 1,376 s). On the present machine, from an empty build folder, the partition took 56 minutes to GDS
+(commit ce4cec9, 1,376 s). At 62731d7 it failed in `ci-early`: the top's SDC looked for a view derate
+file that the early check, with no partition built, does not have. 58ddb5d fixes that; on the same clone
+`ci-early`, `ci-floorplan` and `ci-floorplan-top` then passed (13 minutes), and the whole `.ci/run` has not
+run again since. On the present machine, from an empty build folder, the partition took 56 minutes to GDS
 and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs took 27 minutes (S7, -j 4) and
 84 minutes (T10, -j 8, beside another layout run).
 
@@ -81,20 +85,20 @@ and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs
 |---|---|---|---|
 | four-state reset | Icarus, no control output unknown after reset | RTL | pass |
 | power cycle | partition outputs unknown while off, then no always-on register or output unknown | RTL | pass |
-| clamps | every VDD_SW output into always-on logic passes its clamp | top `final.v` | pass (T13) |
+| clamps | every VDD_SW output into always-on logic passes its clamp | top `final.v` | pass (T17) |
 | scan flush, partition | the four chains | partition `final.v` | pass |
-| scan flush, chip | all 36 chains through the top and eight partition copies (Verilator) | both `final.v` | pass (T13, P12) |
+| scan flush, chip | all 36 chains through the top and eight partition copies (Verilator) | both `final.v` | pass (T17, P12) |
 | memory BIST, partition | March C- on the eight macros (Icarus) | partition `final.v` | pass |
-| memory BIST, chip | all 64 macros, each word and bit exercised (Verilator) | both `final.v` | pass (T13, P12) |
+| memory BIST, chip | all 64 macros, each word and bit exercised (Verilator) | both `final.v` | pass (T17, P12) |
 | UPF | every name of `upf/afg_top.upf` against the netlist and the grid | top `synth.v` | pass |
-| power cycle, gate level | the same sequence on the top's final netlist (Icarus, kit models), partitions as RTL | top `final.v` | pass (T13) |
-| flat timing | `sta` on both netlists and SPEFs, func and shift at SS and FF | both `final.v` | fail (T16): hold -6.2 ps at FF on the trimmed isolation flop's scan link and -2.9 ps out of the partitions (T13: -3.6 ps on `u_port2/exp_data[20]`, hierarchically +9.0 ps); setup passes, +3.2 ps at SS; the shift mode alike (T13) |
-| views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, not in `make checks`) | T13 databases | fail: hold out of the partitions 12.8 ps lower flat on average over 584 pins, up to 18.9 ps at FF and 26.5 ps at SS; into the partitions up to 11.9 ps |
-| levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass (T13, 267,696 cells) |
+| power cycle, gate level | the same sequence on the top's final netlist (Icarus, kit models), partitions as RTL | top `final.v` | pass (T17) |
+| flat timing | `sta` on both netlists and SPEFs, func and shift at SS and FF | both `final.v` | pass (T17): setup +7.3 ps at SS, hold +4.3 ps at FF (inside a partition), out of the partitions +14.4 ps; both modes (T16: fail, hold -6.2 ps) |
+| views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, not in `make checks`) | T17 databases | fail: setup into the partitions up to 24.1 ps better with the views (3.0 ps on the worst pin), hold into them up to 11.7 ps and out of them up to 7.5 ps worse with the views; hold out of them within 3.8 ps at FF (T16 before the views' derate: 26.5 ps better with the views) |
+| levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass (T17, 267,843 cells) |
 | IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` | sign-off outputs | pass (S7, T13) |
 | shift views | the partition's shift views against its func views at SS, TT and FF, within 0.01 ps | partition views | pass (P12 views, run with T13, largest difference 0.00064 ps) |
 | floorplan | the partition's macro, pin and halo rules | partition `place.odb` | pass (in CI) |
-| floorplan, top | pin order and sides, partition row and spacing, bump lattice by rail, routing layers, M6 straps joined to M7 | top `final.odb`; in CI the grid on the placed partition's views | pass (T13 final, CI on ce4cec9) |
+| floorplan, top | pin order and sides, partition row and spacing, bump lattice by rail, routing layers, M6 straps joined to M7 | top `final.odb`; in CI the grid on the placed partition's views | pass (T17 final; CI on ce4cec9) |
 
 Each check fails on a missing tool or file, a crash, a time-out or a missing result line, and `make checks` runs
 each on its bad case in `tests/cases/` and requires the failure it looks for.
@@ -126,9 +130,18 @@ Closed:
   port shows").
 - The partition through scan, clock tree, routing, ECO and GDS: SIGNOFF PASS in S5 to S8 (S7 and S8 each from
   an empty build folder on a new machine, S8 recorded in `runs/signoff.csv`), setup +7.3 ps, hold +4.3 ps, IR 0.29% / 0.23%, 78.8 mW.
-- The top's timing: slack passes in func and shift at SS, TT and FF in T13's full sign-off (setup +7.5 ps, hold
-  +9.0 ps), and electrical passes. T16, the main line's flow with the ECO's clock trims, misses hold by 6.2 ps
-  on one endpoint (listed under Open). The shift mode reads the partition's shift views through corners of its own.
+- The top's timing and clocks in T17 (a55117c, `runs/top_closure.rst`, "The views' clock-to-output arcs, and
+  the second ECO: T17"), from its full sign-off, still running at this README's commit: slack in func and shift
+  at SS, TT and FF (setup +10.2 ps, hold +15.0 ps at FF, +21.7 ps at TT), clocks (port skew and clock-pin slew,
+  open since T6, closed by the ECO's clock trims on the routed database), electrical, drc, LVS, grid and power
+  pass. The ECO runs twice: the first trims the clock and repairs, the second repairs again on the first one's
+  extracted wires, which closed T16's 6.2 ps hold miss on a trimmed flop's scan link.
+- The partition views' clock-to-output arcs: OpenSTA's timing model writes them from the latest path only, and
+  the earliest is up to 10.7% shorter, so hold out of the partitions read up to 26.5 ps better with the views
+  than flat. Each view's session now writes the early derate that keeps every arc at or under its earliest path
+  (0.892 to 0.901), and the top's SDCs set it on the views: out-of hold now agrees within 3.8 ps at FF.
+- Flat timing (own check) passes on T17 in both modes: setup +7.3 ps at SS, hold +4.3 ps at FF (inside a
+  partition), +14.4 ps out of the partitions.
 - The grid by region (VDD_SW and VSS over the partitions, VDD_AO and VSS over the strips and channels, a
   21-column bump lattice): signed off in T10 and again in T13 at 1.32%, 1.31% and 0.93% drop against the top's
   2.0% share, with drc, grid, LVS and routing passing; the IR maps of T13 are in `runs/ir`.
@@ -139,32 +152,24 @@ Closed:
   the UPF and own checks listed above. The hand-off views and their read-backs were last built on T6's databases
   and not rebuilt since.
 
-Open (each sign-off item with its figure in `signoff/pending`):
-- The top has no SIGNOFF PASS. T13's clocks miss: port skew 56.8 ps against 40 at SS (u_pwr_seq.g_copy[7]'s
-  isolation flop, 2 of 14 port registers; TT and FF pass) and clock-pin slew 66.9 ps against 60 at TT on 8 pins
-  at copy 6's isolation flop. The clock stage balances on placement estimates, and once routed the centre branch,
-  which holds 5,068 of the top's 5,400 registers, gains about 25 ps over the partition branches. A trim of the
-  copies at the clock stage (T14) and a move of the isolation flops in the ECO (T15, which broke setup) are on the
-  branch `t14` and not merged. The record row waits for the rest.
-  The main line's ECO now trims the clock on the routed database (`flow/afg_top/eco_clock.tcl`): it splits the
-  leaves whose clock-pin slew is over 55 ps at SS and gives each isolation flop more than 10 ps before the mean
-  delay buffers at its clock pin. Its first run, T16 (`runs/top_closure.rst`, "Top run T16"), split the long
-  leaves and brought six of the eight isolation flops within 10 ps of the mean, but the ECO's hold repair timed
-  the trimmed flops' scan links before their new clock nets were routed: T16 misses hold by 6.2 ps at FF in
-  both modes on copy 0's isolation flop, one endpoint (sign-off's slack check run alone). No full sign-off has run on T16.
+Open (each item with its figure in `signoff/pending`):
+- The top's T17 sign-off had not ended at this commit (IR drop, routing and the record to come); its verdict and
+  `runs/signoff.csv` row are not in.
+- Hierarchical against flat timing (`make check-hier-flat`, T17) still fails its 5 ps: setup into the
+  partitions reads up to 24.1 ps better with the views (`u_port6/exp_slot[0]` at SS; 3.0 ps on the worst pin,
+  +15.9 ps against +12.9 ps flat), since the views' input checks are taken at the partition SDC's driving-cell
+  slew and the top drives some partition pins with 110 to 120 ps; hold into the partitions reads up to 11.7 ps
+  pessimistic for the same reason, and hold out of them up to 7.5 ps pessimistic at SS from the single early
+  derate. A fix (setup margins at a slew budget, with that budget as the views' input `max_transition`) is
+  written up in the record and not run. Flat timing, which passes, stands guard on this class.
 - Placement does not follow the floorplan (class 1 of the closure work): the slices' registers stand up to 305 um
   from their partitions, so an isolation flop cannot sit both with its clamps and with its partition's branch.
   Placement regions over-packed the centre in every trial (T7).
-- Flat timing (own check) fails on T13 at FF: hold -3.6 ps on `u_port2/exp_data[20]` into its slice, where the
-  views give +9.0 ps; setup passes (+3.3 ps at SS). The hierarchical against flat comparison (`make
-  check-hier-flat`, T13) reads hold out of the partitions 12.8 ps lower flat on average over 584 pins (up to
-  18.9 ps at FF and 26.5 ps at SS) and paths into them up to 11.9 ps apart, against 5 ps. On the worst path the
-  views' lumped clock-pin load makes the top's clock gate 8.9 ps slower than the extracted wire does, and the
-  view's arc with the top's wire to the pin adds 4.3 ps on that path; T13 put both down to the 16 ps of wire between the partition's
-  clock pin and its first buffer (`runs/top_closure.rst`). The partition built with a buffer at its clock pin (P13, branch `p13`)
-  passes its own sign-off (S9: setup +5.6 ps, hold +5.0 ps), but compared on T16's top its views are still 9.6 ps
-  from flat on average out of the partitions at FF (12.8 ps with S8's) and 16.7 ps at SS: the pin's lumped load
-  is a small part of the disagreement, and the rest is not located. On T16, flat timing fails hold by 6.2 ps at
-  FF on the trimmed isolation flop's scan link and by 2.9 ps out of the partitions.
-- The top is over twice its planned size (37,000 routed cells against 16,000), and the chip 24% over its 216,000.
-- Release 1.0 is not made: it waits for the top's sign-off.
+- The partition built with a buffer at its clock pin (P13, branch `p13`) passes its own sign-off (S9) but is not
+  merged: the pin's lumped load was a small part of the view/flat disagreement, whose cause was the views'
+  clock-to-output arcs (closed above).
+- The top is over twice its planned size (37,147 routed cells against 16,000), and the chip 24% over its 216,000.
+- Release 1.0 is not made: it needs both levels' SIGNOFF PASS from one `make signoff` of a clean checkout (about
+  five to six hours on this machine, not run), then `make views` and `make check-views` on those databases (last
+  built on T6's). The partition's row (S8) and the top's (T17) come from separate runs on one build folder, and
+  T17's ECO and final stages were run by hand with the Makefile's recipes, not by `make`.
