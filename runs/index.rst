@@ -102,7 +102,8 @@ T17    afg_top     a55117c      GDS, sign-off   +10.2       0         +15.0     
      derate on their clock-to-output arcs (``top_closure.rst``, section "The views' clock-to-output arcs, and
      the second ECO: T17"). The ECO ran by hand in T16's build folder at 62731d7; the sign-off ran at a55117c,
      which differs from it in the SDC's view condition (58ddb5d) and the pending rows only. Timing is the full
-     sign-off's; its verdict had not come at this row's commit (``top_closure.rst``, "T17's sign-off").
+     sign-off's, SIGNOFF PASS with 29 checks, recorded in ``runs/signoff.csv`` (``top_closure.rst``, "T17's
+     sign-off").
 
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan

@@ -8,16 +8,15 @@ profiles and sends signatures on an AXI4-Stream. In all the block is 267,843 cel
 
 ![Routed top level: eight partitions with their macros along the south edge, the top's cells by unit over ports 3 and 4 and down the channel between them, and the clock trunk](runs/afg_top_layout.png)
 
-Both levels are routed to GDS. The partition is SIGNOFF PASS (S8, rebuilt from an empty build folder on a new
-machine with the figures of S5 to S7; its row in `runs/signoff.csv` is written by `signoff run --record`). The
-top's full sign-off of T17 (commit a55117c, `signoff run signoff/afg_top.toml -j 12 --record`) was still running
-when this README was written: every check that had finished passed, slack in both modes at every corner among
-them (setup +10.2 ps, hold +15.0 ps), clocks (port skew and clock-pin slew, open since T6), electrical, drc,
-LVS, grid, power, the SDC checks, bench, mutants and gate-level simulation; IR drop, routing and the record had
-not reported. Until its verdict and record row land, the top is **not signed off**. Flat timing passes on T17;
-hierarchical and flat timing still part by more than 5 ps on some partition pins, optimistic only on setup into
-the partitions. Release 1.0 is not made. The records of the closure work are in `runs/top_closure.rst`, the
-earlier sign-offs in `runs/top_backend.rst`.
+Both levels are routed to GDS and each has a full SIGNOFF PASS with its row in `runs/signoff.csv` written by
+`signoff run --record`: the partition in S8 (rebuilt from an empty build folder on a new machine, with the figures
+of S5 to S7), the top in T17 (commit a55117c, `signoff run signoff/afg_top.toml -j 12 --record`, 29 checks:
+slack in both modes at every corner, setup +10.2 ps, hold +15.0 ps; clocks, open since T6, now passing;
+electrical, drc, LVS, routing and IR drop on the grid by region, VDD_SW 1.32%, VSS 1.31%, VDD_AO 0.93% against
+2.0%). The two come from separate runs on one build folder, not yet from one `make signoff` of a clean
+checkout, and release 1.0 is not made (see "Closed and open"). Flat timing passes on T17; hierarchical and flat
+timing still part by more than 5 ps on some partition pins, optimistic only on setup into the partitions. The
+records of the closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_backend.rst`.
 
 ## Targets and results
 
@@ -33,17 +32,17 @@ earlier sign-offs in `runs/top_backend.rst`.
 | die outline | near 4:1 | 1,110.24 x 273.78 um, 303,961.5 um2 (4.06:1) | T10 |
 | SLVT share by count | at most 25% | partition 16.8%, top 11.0% | T17, P12 |
 | static IR, partition share | 0.4% | 0.29% VDD, 0.23% VSS | S8 |
-| static IR, top share, grid by region | 2.0%, with 15% margin | VDD_SW 1.32%, VSS 1.31%, VDD_AO 0.93% (34%, 35%, 54% margin) | T13 |
+| static IR, top share, grid by region | 2.0%, with 15% margin | VDD_SW 1.32%, VSS 1.31%, VDD_AO 0.93% (34%, 35%, 54% margin) | T17 (as T13) |
 | partition DRC, LVS, routing | no marker beyond a stock block's | pass | S8 |
-| top DRC, LVS, routing, grid, placement, macros | | pass (T13); T17: DRC, LVS, grid, placement and macros pass, routing not yet reported | T13, T17 |
-| top electrical | Liberty's slew, capacitance, fanout | pass, worst slew 309.5 ps against 320 | T13; T17 passes |
-| chip power, workload | | 649.6 mW | T13 |
-| top clock-pin slew | 60 ps at TT | pass (T17 sign-off, clocks 16 of 16; T13: 66.9 ps on 8 pins) | T17 |
-| top port skew | 40 ps | pass at SS, TT and FF (T17 sign-off, clocks 16 of 16; T13: 56.8 ps at SS) | T17 |
+| top DRC, LVS, routing, grid, placement, macros | | pass | T17 |
+| top electrical | Liberty's slew, capacitance, fanout | pass | T17 (T13: worst slew 309.5 ps against 320) |
+| chip power, workload | | 649.7 mW | T17 |
+| top clock-pin slew | 60 ps at TT | 49.5 ps (T13: 66.9 ps on 8 pins) | T17 |
+| top port skew | 40 ps | pass at SS, TT and FF, clocks 16 of 16 (T13: 56.8 ps at SS) | T17 |
 | partition power, workload | | 78.8 mW, macros 56.4 mW | S8 |
 | descriptors per 1,000 cycles, lowest port / lost | at least 476 / 0 | 476 / 0 | bench `test=workload` |
 | `TOPK_DEPTH` | 6 to 8, planned 8 | 7 | `runs/topk_depth.rst` |
-| mutants caught, partition / top | 26 of 30 | 30 / 28 (29 / 28 by the design's own bench) | S8, T13 |
+| mutants caught, partition / top | 26 of 30 | 30 / 28 (29 / 28 by the design's own bench) | S8, T17 |
 | RTL coverage, lines and branches | 90% | partition 95.5% and 96.9%, top 97.2% and 96.6% | S7, T10 |
 
 Timing is at the SS corner for setup and FF for hold, with the sign-off's parasitics unless a row says placed.
@@ -95,7 +94,7 @@ and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs
 | flat timing | `sta` on both netlists and SPEFs, func and shift at SS and FF | both `final.v` | pass (T17): setup +7.3 ps at SS, hold +4.3 ps at FF (inside a partition), out of the partitions +14.4 ps; both modes (T16: fail, hold -6.2 ps) |
 | views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, not in `make checks`) | T17 databases | fail: setup into the partitions up to 24.1 ps better with the views (3.0 ps on the worst pin), hold into them up to 11.7 ps and out of them up to 7.5 ps worse with the views; hold out of them within 3.8 ps at FF (T16 before the views' derate: 26.5 ps better with the views) |
 | levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass (T17, 267,843 cells) |
-| IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` | sign-off outputs | pass (S7, T13) |
+| IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` | sign-off outputs | pass (S7, T17) |
 | shift views | the partition's shift views against its func views at SS, TT and FF, within 0.01 ps | partition views | pass (P12 views, run with T13, largest difference 0.00064 ps) |
 | floorplan | the partition's macro, pin and halo rules | partition `place.odb` | pass (in CI) |
 | floorplan, top | pin order and sides, partition row and spacing, bump lattice by rail, routing layers, M6 straps joined to M7 | top `final.odb`; in CI the grid on the placed partition's views | pass (T17 final; CI on ce4cec9) |
@@ -130,12 +129,12 @@ Closed:
   port shows").
 - The partition through scan, clock tree, routing, ECO and GDS: SIGNOFF PASS in S5 to S8 (S7 and S8 each from
   an empty build folder on a new machine, S8 recorded in `runs/signoff.csv`), setup +7.3 ps, hold +4.3 ps, IR 0.29% / 0.23%, 78.8 mW.
-- The top's timing and clocks in T17 (a55117c, `runs/top_closure.rst`, "The views' clock-to-output arcs, and
-  the second ECO: T17"), from its full sign-off, still running at this README's commit: slack in func and shift
-  at SS, TT and FF (setup +10.2 ps, hold +15.0 ps at FF, +21.7 ps at TT), clocks (port skew and clock-pin slew,
-  open since T6, closed by the ECO's clock trims on the routed database), electrical, drc, LVS, grid and power
-  pass. The ECO runs twice: the first trims the clock and repairs, the second repairs again on the first one's
-  extracted wires, which closed T16's 6.2 ps hold miss on a trimmed flop's scan link.
+- The top: SIGNOFF PASS in T17 (a55117c, `runs/top_closure.rst`, "The views' clock-to-output arcs, and the
+  second ECO: T17"), recorded in `runs/signoff.csv`: slack in func and shift at SS, TT and FF (setup +10.2 ps,
+  hold +15.0 ps at FF, +21.7 ps at TT), clocks (port skew and clock-pin slew, open since T6, closed by the ECO's
+  clock trims on the routed database; clock-pin slew 49.5 ps against 60), electrical, drc, LVS, routing, IR and
+  power (649.7 mW). The ECO runs twice: the first trims the clock and repairs, the second repairs again on the
+  first one's extracted wires, which closed T16's 6.2 ps hold miss on a trimmed flop's scan link.
 - The partition views' clock-to-output arcs: OpenSTA's timing model writes them from the latest path only, and
   the earliest is up to 10.7% shorter, so hold out of the partitions read up to 26.5 ps better with the views
   than flat. Each view's session now writes the early derate that keeps every arc at or under its earliest path
@@ -144,7 +143,7 @@ Closed:
   partition), +14.4 ps out of the partitions.
 - The grid by region (VDD_SW and VSS over the partitions, VDD_AO and VSS over the strips and channels, a
   21-column bump lattice): signed off in T10 and again in T13 at 1.32%, 1.31% and 0.93% drop against the top's
-  2.0% share, with drc, grid, LVS and routing passing; the IR maps of T13 are in `runs/ir`.
+  2.0% share, with drc, grid, LVS and routing passing, and in T17 at the same figures; the IR maps of T17 are in `runs/ir`.
 - The tree builder no longer moves or clones the top's branch heads (T12 on), and the sequencer's copies are
   placed by their loads: port skew fell from 183.6 ps (T11) to 56.8 ps (T13).
 - The top's floorplan check, the partition's shift views against its func views (`make check-shift-views`), the
@@ -153,8 +152,6 @@ Closed:
   and not rebuilt since.
 
 Open (each item with its figure in `signoff/pending`):
-- The top's T17 sign-off had not ended at this commit (IR drop, routing and the record to come); its verdict and
-  `runs/signoff.csv` row are not in.
 - Hierarchical against flat timing (`make check-hier-flat`, T17) still fails its 5 ps: setup into the
   partitions reads up to 24.1 ps better with the views (`u_port6/exp_slot[0]` at SS; 3.0 ps on the worst pin,
   +15.9 ps against +12.9 ps flat), since the views' input checks are taken at the partition SDC's driving-cell
