@@ -6,7 +6,7 @@ histograms and top-k tables held in eight SRAM macros. The always-on top level (
 eight ports' tables once an epoch, tests each value's share of a destination's traffic against the host's
 profiles and sends signatures on an AXI4-Stream. In all the block is 267,843 cells as routed (T17, P12) and 64 macros.
 
-![Routed top level: eight partitions with their macros along the south edge, the top's cells by unit over ports 3 and 4 and down the channel between them, and the clock trunk](runs/afg_top_layout.png)
+![Routed top level: eight partitions with their macros along the south edge, the top's cells by unit over ports 3 and 4 and down the channel between them, and the clock trunk (T17)](runs/afg_top_layout.png)
 
 Both levels are routed to GDS and each has a full SIGNOFF PASS with its row in `runs/signoff.csv` written by
 `signoff run --record`: the partition in S8 (rebuilt from an empty build folder on a new machine, with the figures
@@ -124,7 +124,7 @@ Closed:
   rows L1 to L7), the outline and cell counts from the routed partition, and the clock tree as built.
 - RTL of both levels at full size, frozen at 7667cc3; the bench's twelve runs pass, and coverage passes at
   both levels.
-- Mutants: partition 30 of 30 with its own bench of every export beat, top 28 of 30 (S8, T13); the top's two
+- Mutants: partition 30 of 30 with its own bench of every export beat, top 28 of 30 (S8, T17); the top's two
   survivors and two of the control draw are proved equivalent in the design review (section "Mutants that no
   port shows").
 - The partition through scan, clock tree, routing, ECO and GDS: SIGNOFF PASS in S5 to S8 (S7 and S8 each from
@@ -147,11 +147,11 @@ Closed:
 - The tree builder no longer moves or clones the top's branch heads (T12 on), and the sequencer's copies are
   placed by their loads: port skew fell from 183.6 ps (T11) to 56.8 ps (T13).
 - The top's floorplan check, the partition's shift views against its func views (`make check-shift-views`), the
-  hold buffers by class (`make report-hold-classes`, 2,326 in T13 against 2,898 in T10), the layout picture, and
+  hold buffers by class (`make report-hold-classes`, 2,326 in T13 against 2,898 in T10), the layout picture (T17), and
   the UPF and own checks listed above. The hand-off views and their read-backs were last built on T6's databases
   and not rebuilt since.
 
-Open (each item with its figure in `signoff/pending`):
+Open (each item with its figure in `signoff/pending`, apart from P13, which is a branch left unmerged):
 - Hierarchical against flat timing (`make check-hier-flat`, T17) still fails its 5 ps: setup into the
   partitions reads up to 24.1 ps better with the views (`u_port6/exp_slot[0]` at SS; 3.0 ps on the worst pin,
   +15.9 ps against +12.9 ps flat), since the views' input checks are taken at the partition SDC's driving-cell
