@@ -22,7 +22,31 @@ foreach inst [$block getInsts] {
     }
 }
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL
+# clock pin buffer
+# The top times the partition through its Liberty views, which hold the clock net inside as a lumped load at the
+# pin. With the tree's root buffer at the centre of the sinks, 16 ps of wire ran from the pin to it (P12), and
+# the top's clock gate saw that wire as a resistive network in the flat analysis and as a lumped 15.3 fF in the
+# views: 8.9 ps apart at FF, and the view's arc added 4.3 ps (T13, runs/top_closure.rst, section "Flat timing and
+# the views on T13"). A buffer at the pin leaves one input as the pin's load, which both analyses time alike. It
+# is held FIRM while the tree is built, since the tree builder moves each net's driver to the centre of its sinks.
+set clock_port [$block findBTerm core_clk]
+set port_box [$clock_port getBBox]
+set row_height 0.27
+set pin_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+set pin_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL \
+    -net [get_nets -of_objects [get_ports core_clk]] -location [list $pin_x [expr {$core_top - 2 * $row_height}]] \
+    -buffer_name clk_pin]]
+[[$pin_buffer findITerm Y] getNet] setSigType CLOCK
+$pin_buffer setPlacementStatus FIRM
+set tree_net [[$pin_buffer findITerm Y] getNet]
+puts "clock: [$pin_buffer getName] at the pin, x [format %.2f $pin_x] um, drives [$tree_net getName]"
+
+clock_tree_synthesis -clk_nets [$tree_net getName] -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL
+$pin_buffer setPlacementStatus PLACED
+if {[llength [[[$block findBTerm core_clk] getNet] getITerms]] != 1} {
+    error "the clock port drives more than its pin buffer"
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
