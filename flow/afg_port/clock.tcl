@@ -35,7 +35,7 @@ set row_height 0.27
 set pin_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 set pin_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL \
-    -net [get_nets -of_objects [get_ports core_clk]] -location [list $pin_x [expr {$core_top - 2 * $row_height}]] \
+    -net [get_nets [[$clock_port getNet] getName]] -location [list $pin_x [expr {$core_top - 2 * $row_height}]] \
     -buffer_name clk_pin]]
 [[$pin_buffer findITerm Y] getNet] setSigType CLOCK
 $pin_buffer setPlacementStatus FIRM
