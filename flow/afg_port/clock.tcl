@@ -34,7 +34,8 @@ set port_box [$clock_port getBBox]
 set row_height 0.27
 set pin_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
-set pin_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL \
+# The tree builder skips a net whose driver is one of its own buffers, so the pin buffer is a BUFx12f.
+set pin_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL \
     -net [get_nets [[$clock_port getNet] getName]] -location [list $pin_x [expr {$core_top - 2 * $row_height}]] \
     -buffer_name clk_pin]]
 [[$pin_buffer findITerm Y] getNet] setSigType CLOCK
