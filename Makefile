@@ -212,14 +212,16 @@ ci-flow: port-place
 			|| exit 1; \
 	done
 
-# Sign-off of both levels from the built layouts, then the own checks. The partition's run stays in
-# build/signoff/afg_port, where the top's check of its levels reads it.
-.PHONY: signoff
-signoff: port-backend
-	signoff run signoff/afg_port.toml -j 8
-	$(MAKE) top-backend
-	signoff run signoff/afg_top.toml -j 8
-	$(MAKE) checks
+# Sign-off of both levels from the built layouts, each level's row written to runs/signoff.csv (--record), then
+# the own checks. The partition's run stays in build/signoff/afg_port, where the top's check of its levels reads
+# it; with make -j2 it goes on beside the top's backend (6 and 8 threads), and the top's run has the machine.
+.PHONY: signoff signoff-port signoff-top
+signoff: signoff-top
+	$(MAKE) -k checks
+signoff-port: port-backend
+	signoff run signoff/afg_port.toml -j 6 --record
+signoff-top: signoff-port top-backend
+	signoff run signoff/afg_top.toml -j 12 --record
 
 # CI: the checks of every landing. The function checks and the early checks run through signoff; the flow runs
 # the partition through global placement, and the floorplan check must pass on it and fail on its bad case.
@@ -249,11 +251,11 @@ CHECKS := build/checks
 CLAMP_NETLIST ?= build/afg_top/final.v
 .PHONY: checks check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-mbist-top \
 	check-upf check-flat-timing check-levels check-ir-maps check-floorplan-top check-powercycle-gate \
-	check-shift-views
+	check-shift-views check-hier-flat
 
 checks: check-fourstate check-powercycle check-clamps check-scan check-mbist check-scan-top check-mbist-top \
 	check-upf check-flat-timing check-levels check-ir-maps check-floorplan-top check-powercycle-gate \
-	check-shift-views
+	check-shift-views check-hier-flat
 
 # The power cycle on the top's final netlist, with the partitions as RTL. The bad case turns one clamp into a
 # buffer.
@@ -322,8 +324,7 @@ check-flat-timing:
 	grep -q 'flat_timing FAIL: negative slack: mode func corner SS setup -' $(CHECKS)/flat_timing_bad.log && exit $$status
 
 # Views against flat timing at every partition bus, within 5 ps; the bad case's FF view has hold values 10 to
-# 1000 ps too large. It fails on T6 and is not yet among the checks.
-.PHONY: check-hier-flat
+# 1000 ps too large.
 check-hier-flat: $(PORT_VIEWS) $(PORT_SHIFT_VIEWS)
 	mkdir -p $(CHECKS)
 	tests/compare_hier_flat.sh; status=$$?; bad=$(CHECKS)/compare_hier_flat_bad; rm -rf $$bad && mkdir -p $$bad/views && \
