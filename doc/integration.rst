@@ -8,14 +8,17 @@ hard block, ``afg_top``, which holds eight instances (``u_port0`` to ``u_port7``
 The design is described in the *Specification of the attack fingerprint generator*, and every port and register in
 the *Interface of the attack fingerprint generator*.
 
-The block is **not signed off**. The partition passes sign-off (S7, commit e34fa51). The top's last full sign-off
-is that of run T13 (commit c2c620a), which passes 28 checks and leaves the clocks and the record open (section Open
-items). Every measured figure below names its run.
+The block is **not released**. Each level has passed its full sign-off once, from separate runs on one build folder:
+the partition in S8 (commit 237bd9b) and the top in T17 (commit a55117c, setup +10.2 ps at SS and hold +15.0 ps at
+FF in both modes), each with its row in ``runs/signoff.csv``. Since then the partition's clock tree starts from a
+buffer at its clock pin (P13) and its timing views were rewritten to time as flat timing does; the release build,
+one ``make signoff`` from an empty build folder with both changes, had not reached sign-off at this note's commit
+(section Open items). Every measured figure below names its run.
 
 Outline and pins
 ----------------
 
-The outline is 1,110.24 x 273.78 um (303,961.5 um2, T13). The eight partitions of 125.28 x 227.34 um stand in one row
+The outline is 1,110.24 x 273.78 um (303,961.5 um2, T17). The eight partitions of 125.28 x 227.34 um stand in one row
 above a 6.21 um south strip, port 0 in the west, 12 um apart, under a 40 um north strip that holds the top logic.
 Signals are routed and pinned on M7 and below. The supply meshes use M8 and M9, and the abstract blocks every layer
 from M1 to M7 over the whole outline, so the chip can route no signal over it.
@@ -83,17 +86,17 @@ M9. The abstract offers VDD_SW, VDD_AO and VSS as pins on M8 and M9 only.
 
 Static drop is held to 3% per rail at 1.25 times the workload power, which is 2.4% at the workload's own power,
 shared as 0.4% in the partition and 2.0% from the bumps to the partition pins. The workload runs every port at
-minimum-size line rate with every macro access on a new word. It draws 649.6 mW for the chip at TT (T13) and 78.8 mW
+minimum-size line rate with every macro access on a new word. It draws 649.7 mW for the chip at TT (T17) and 78.8 mW
 for one partition, of which 56.4 mW is in its macros (S7).
 
 =======================  =============  ===========  ===========  ===========
 drop at workload power   limit          VDD_SW       VSS          VDD_AO
 =======================  =============  ===========  ===========  ===========
 partition (S7)           0.4%           0.29%        0.23%        none
-top (T13)                2.0%           1.32%        1.31%        0.93%
+top (T17)                2.0%           1.32%        1.31%        0.93%
 =======================  =============  ===========  ===========  ===========
 
-The top's figures are sign-off's drop analysis of T13's routed grid at the bump feed points above; the maps of
+The top's figures are sign-off's drop analysis of T17's routed grid at the bump feed points above; the maps of
 each rail are in ``runs/ir/afg_top`` and among the hand-off views.
 
 Clocks and resets
@@ -223,7 +226,7 @@ These parts of the hand-off rest on estimates or on models instead of measuremen
 * The fakeram macros have typical-only views. Their read access of 218 ps is timed with a 10% derate, and every
   macro input carries the view's 50 ps hold requirement.
 * The macros' power is estimated at 4 mW for each ``fakeram_256x128`` and 3 mW for each ``fakeram7_64x256``. The
-  workload power of both levels (S7, T13) and every drop figure above rest on it.
+  workload power of both levels (S8, T17) and every drop figure above rest on it.
 * The kit's fakeram macros have no layout, so their cells are empty in both GDS files. Memory BIST is simulated
   with the project's own behavioural models of the two macros.
 * The power-up time of about 290 cycles is a hand calculation.
@@ -231,17 +234,13 @@ These parts of the hand-off rest on estimates or on models instead of measuremen
 Open items
 ----------
 
-* The top has no SIGNOFF PASS. T13 leaves port skew at 56.8 ps against 40 ps at SS
-  (``u_pwr_seq.g_copy[7].u_iso_open``, 2 of 14 port registers), clock-pin slew at 66.9 ps against 60 ps at TT on
-  8 pins of one leaf, and the record row, which is written once the rest passes.
-* Flat timing over both levels fails on T13's netlists with hold -3.6 ps at FF on one path from a partition into
-  its slice (``u_port2/exp_data[20]``), which the views pass with +9.0 ps.
-* Hierarchical and flat slack differ by 12.8 ps on average on hold out of the partitions (584 pins, up to 18.9 ps
-  at FF and 26.5 ps at SS) and by up to 11.9 ps into them, against 5 ps. The partition's clock pin has 16 ps of wire
-  before its first buffer, which its Liberty model lumps into the pin, so the top's clock gate that drives it is
-  8.9 ps slower in the views than extracted on the worst path. A buffer at the pin (P13) took only 3 ps of the mean
-  disagreement at FF and none at SS; the rest is not located.
-* T16, the flow with the ECO's clock trims, misses hold by 6.2 ps at FF in both modes on one scan link into a
-  trimmed isolation flop (sign-off's slack check run alone); no full sign-off has run on it.
+* Release 1.0 is not made. It needs both levels' SIGNOFF PASS from one ``make signoff`` of a clean checkout; that
+  build, at commit c077c41 with P13's partition and the rewritten views, was under way at this note's commit, and
+  its top has not been built. S8 and T17 are the last signed-off databases, from separate runs.
+* Hierarchical against flat timing (the project's own check, 5 ps): with P13's partition and the rewritten views on
+  T17's top, setup and hold into the partitions and setup out of them agree within 1.0 ps, and hold out of the
+  partitions reads up to 9.1 ps worse with the views at SS (8.1 ps at FF), since one early derate serves all 73
+  partition outputs. Flat timing over both levels passes on T17 (setup +7.3 ps at SS, hold +4.3 ps at FF).
+* The top's logic is placed by the global placer alone, and the top is over twice its planned size (37,147 routed
+  cells against about 16,000, T17).
 * The views of ``make views`` and their check date from T6.
-* Release 1.0 is not made: it follows SIGNOFF PASS at both levels from one ``make signoff`` on a clean checkout.
