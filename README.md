@@ -13,10 +13,13 @@ Both levels are routed to GDS and each has a full SIGNOFF PASS with its row in `
 of S5 to S7), the top in T17 (commit a55117c, `signoff run signoff/afg_top.toml -j 12 --record`, 29 checks:
 slack in both modes at every corner, setup +10.2 ps, hold +15.0 ps; clocks, open since T6, now passing;
 electrical, drc, LVS, routing and IR drop on the grid by region, VDD_SW 1.32%, VSS 1.31%, VDD_AO 0.93% against
-2.0%). The two come from separate runs on one build folder, not yet from one `make signoff` of a clean
-checkout, and release 1.0 is not made (see "Closed and open"). Flat timing passes on T17; hierarchical and flat
-timing still part by more than 5 ps on some partition pins, optimistic only on setup into the partitions. The
-records of the closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_backend.rst`.
+2.0%). The two come from separate runs on one build folder, not from one `make signoff` of a clean checkout, and
+release 1.0 is not made. Since T17 the partition builds its clock tree from a buffer at its clock pin (P13,
+merged at 165a59b) and its timing views are written to time as flat timing does (c077c41); with them, the views
+and flat timing agree within 1.0 ps on every path class but hold out of the partitions, which the views read up
+to 9.1 ps pessimistic. The release build, one `make -j2 signoff` from an empty build folder at c077c41, was under
+way at this commit and has not reached sign-off (see "Closed and open"). Flat timing passes on T17. The records
+of the closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_backend.rst`.
 
 ## Targets and results
 
@@ -64,7 +67,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: bench, coverage and mutants at both levels, the partition through global placement, the early sign-off checks of both levels, and the floorplan checks of both levels (`.ci/run` calls it) |
 | `make port-backend` | the partition from synthesis through scan, clock tree, routing, ECO and GDS, and its views for the top |
 | `make top-backend` | the top from synthesis to GDS on the partition's views, and the bump feed points for sign-off |
-| `make signoff` | both levels to GDS, `signoff run` on `afg_port` and then `afg_top`, and the own checks |
+| `make -j2 signoff` | both levels to GDS, `signoff run --record` on `afg_port` (beside the top's backend) and then on `afg_top`, and the own checks (`make -k checks`) |
 | `make checks` | the own checks below, each on its input and on its bad case |
 | `make views` | the hand-off views from the final databases into `build/views`; `make check-views` reads the GDS, LEF, pin order and Liberty models back and fails on a damaged copy of each (the netlists, SPEF, SDC, UPF and IR maps are copied, not read back) |
 | `make picture` | the layout picture above, from the final databases |
@@ -93,7 +96,7 @@ and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs
 | UPF | every name of `upf/afg_top.upf` against the netlist and the grid | top `synth.v` | pass |
 | power cycle, gate level | the same sequence on the top's final netlist (Icarus, kit models), partitions as RTL | top `final.v` | pass (T17) |
 | flat timing | `sta` on both netlists and SPEFs, func and shift at SS and FF | both `final.v` | pass (T17): setup +7.3 ps at SS, hold +4.3 ps at FF (inside a partition), out of the partitions +14.4 ps; both modes (T16: fail, hold -6.2 ps) |
-| views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, not in `make checks`) | T17 databases | fail: setup into the partitions up to 24.1 ps better with the views (3.0 ps on the worst pin), hold into them up to 11.7 ps and out of them up to 7.5 ps worse with the views; hold out of them within 3.8 ps at FF (T16 before the views' derate: 26.5 ps better with the views) |
+| views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, in `make checks` from c077c41) | T17's top with P13's partition and views (c077c41) | fail: hold out of the partitions up to 9.1 ps worse with the views (SS; 8.1 ps at FF), from one early derate per view; setup and hold into the partitions and setup out of them within 1.0 ps (T17 with S8's views: setup into the partitions up to 24.1 ps better with the views) |
 | levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass (T17, 267,843 cells) |
 | IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` | sign-off outputs | pass (S7, T17) |
 | shift views | the partition's shift views against its func views at SS, TT and FF, within 0.01 ps | partition views | pass (P12 views, run with T13, largest difference 0.00064 ps) |
@@ -152,22 +155,25 @@ Closed:
   the UPF and own checks listed above. The hand-off views and their read-backs were last built on T6's databases
   and not rebuilt since.
 
-Open (each item with its figure in `signoff/pending`, apart from P13, which is a branch left unmerged):
-- Hierarchical against flat timing (`make check-hier-flat`, T17) still fails its 5 ps: setup into the
-  partitions reads up to 24.1 ps better with the views (`u_port6/exp_slot[0]` at SS; 3.0 ps on the worst pin,
-  +15.9 ps against +12.9 ps flat), since the views' input checks are taken at the partition SDC's driving-cell
-  slew and the top drives some partition pins with 110 to 120 ps; hold into the partitions reads up to 11.7 ps
-  pessimistic for the same reason, and hold out of them up to 7.5 ps pessimistic at SS from the single early
-  derate. A fix (setup margins at a slew budget, with that budget as the views' input `max_transition`) is
-  written up in the record and not run. Flat timing, which passes, stands guard on this class.
+- The views against flat timing, on T17's top with P13's partition: the views' input checks are tables over the
+  data pin's slew, their input loads have least and most values, they take the clock pin's slew that the top
+  drives, and their clock-to-output arcs pass through the partition's timed latest paths (c077c41, record
+  section "Views that time as flat does"). Setup into the partitions, which read up to 24.1 ps better with S8's
+  views, now agrees within 1.0 ps, as do hold into them and setup out of them. P13 (the clock buffer at the
+  partition's pin, sign-off S9 PASS) is merged, since without it the top's clock gate drives the partition's
+  clock wire as a lump that no view setting matches.
+
+Open (each item with its figure in `signoff/pending`):
+- Release 1.0 is not made. Its build, one `make -j2 signoff` from an empty build folder at c077c41 (P13's
+  partition, the new views), was under way at this commit: the partition had been rebuilt through its ECO, and
+  the top not yet started. The last signed-off databases are S8 and T17, from separate runs, with T17's ECO
+  and final stages run by hand with the Makefile's recipes. `make views` and `make check-views` last ran on T6's
+  databases.
+- Hierarchical against flat timing (`make check-hier-flat`) still fails its 5 ps on one class: hold out of the
+  partitions reads up to 9.1 ps worse with the views at SS (8.1 ps at FF), on the safe side, since a view has one
+  early derate for its 73 outputs (the smallest ratio of earliest to latest path). A second, early arc for each
+  output changed no slack and was taken out. Flat timing, which passes on T17, stands guard.
 - Placement does not follow the floorplan (class 1 of the closure work): the slices' registers stand up to 305 um
   from their partitions, so an isolation flop cannot sit both with its clamps and with its partition's branch.
   Placement regions over-packed the centre in every trial (T7).
-- The partition built with a buffer at its clock pin (P13, branch `p13`) passes its own sign-off (S9) but is not
-  merged: the pin's lumped load was a small part of the view/flat disagreement, whose cause was the views'
-  clock-to-output arcs (closed above).
 - The top is over twice its planned size (37,147 routed cells against 16,000), and the chip 24% over its 216,000.
-- Release 1.0 is not made: it needs both levels' SIGNOFF PASS from one `make signoff` of a clean checkout (about
-  five to six hours on this machine, not run), then `make views` and `make check-views` on those databases (last
-  built on T6's). The partition's row (S8) and the top's (T17) come from separate runs on one build folder, and
-  T17's ECO and final stages were run by hand with the Makefile's recipes, not by `make`.
