@@ -77,8 +77,9 @@ outside the checkout. `.ci/run` took 23 minutes from a clean clone with an empty
 (commit ce4cec9, 1,376 s). At 62731d7 it failed in `ci-early`: the top's SDC looked for a view derate
 file that the early check, with no partition built, does not have. 58ddb5d fixes that; on the same clone
 `ci-early`, `ci-floorplan` and `ci-floorplan-top` then passed (13 minutes), and the whole `.ci/run` then passed from a
-clean clone with an empty HOME at baa68cb (2,323 s, beside no other run; later commits change docs, pending rows
-and pictures only). On the present machine, from an empty build folder, the partition took 56 minutes to GDS
+clean clone with an empty HOME at baa68cb (2,323 s, beside no other run). With P13 merged and the views
+rewritten, it passed again from a clean clone with an empty HOME at 7b781b1 (2,052 s, beside the release build's
+partition ECO and sign-off; later commits change docs only). On the present machine, from an empty build folder, the partition took 56 minutes to GDS
 and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs took 27 minutes (S7, -j 4) and
 84 minutes (T10, -j 8, beside another layout run).
 
