@@ -26,6 +26,7 @@ P12    afg_port    e34fa51      GDS, S7 (PASS)  +7.3        0         +4.3      
 P12a   afg_port    (11)         ECO, stopped    -8.4        --        +3.1      0         --     --
 S8     afg_port    237bd9b      GDS, S8 (PASS)  +7.3        0         +4.3      0         0 (1)  28,837 / 56.6% (14)
 P13    afg_port    478b3b6      GDS, S9 (PASS)  +5.6        0         +5.0      0         0 (1)  -- (14)
+P14    afg_port    c077c41      GDS, S10 (PASS) +5.6        0         +5.0      0         0 (1)  28,934 / 56.7% (17)
 T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
                    commit
 T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
@@ -104,6 +105,12 @@ T17    afg_top     a55117c      GDS, sign-off   +10.2       0         +15.0     
      which differs from it in the SDC's view condition (58ddb5d) and the pending rows only. Timing is the full
      sign-off's, SIGNOFF PASS with 29 checks, recorded in ``runs/signoff.csv`` (``top_closure.rst``, "T17's
      sign-off").
+
+(17) The release build: ``make -j2 signoff`` at c077c41 from an empty build folder (worktree of that commit),
+     with P13 merged (165a59b). The partition's databases came out as P13's to the byte (``eco.odb``), and its
+     sign-off S10 (``signoff run signoff/afg_port.toml -j 6 --record``, from ``make signoff``) gave SIGNOFF PASS
+     with 28 checks, recorded in ``runs/signoff.csv``; cells and utilization are the sign-off's. The top of the
+     same build was still running at this row's commit.
 
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan
