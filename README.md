@@ -9,12 +9,12 @@ profiles and sends signatures on an AXI4-Stream. In all the block is 267,843 cel
 ![Routed top level: eight partitions with their macros along the south edge, the top's cells by unit over ports 3 and 4 and down the channel between them, and the clock trunk (T17)](runs/afg_top_layout.png)
 
 Both levels are routed to GDS and each has a full SIGNOFF PASS with its row in `runs/signoff.csv` written by
-`signoff run --record`: the partition in S8 (rebuilt from an empty build folder on a new machine, with the figures
-of S5 to S7), the top in T17 (commit a55117c, `signoff run signoff/afg_top.toml -j 12 --record`, 29 checks:
+`signoff run --record`: the partition in S10 (the release build's, with a clock buffer at its pin; before it S8,
+without the buffer), the top in T17 (commit a55117c, `signoff run signoff/afg_top.toml -j 12 --record`, 29 checks:
 slack in both modes at every corner, setup +10.2 ps, hold +15.0 ps; clocks, open since T6, now passing;
 electrical, drc, LVS, routing and IR drop on the grid by region, VDD_SW 1.32%, VSS 1.31%, VDD_AO 0.93% against
-2.0%). The two come from separate runs on one build folder, not from one `make signoff` of a clean checkout, and
-release 1.0 is not made. Since T17 the partition builds its clock tree from a buffer at its clock pin (P13,
+2.0%). T17 was built on S8's partition, so the two rows come from different builds, not from one `make signoff` of a
+clean checkout, and release 1.0 is not made. Since T17 the partition builds its clock tree from a buffer at its clock pin (P13,
 merged at 165a59b) and its timing views are written to time as flat timing does (c077c41); with them, the views
 and flat timing agree within 1.0 ps on every path class but hold out of the partitions, which the views read up
 to 9.1 ps pessimistic. The release build, one `make -j2 signoff` from an empty build folder at c077c41, was under
@@ -25,7 +25,7 @@ of the closure work are in `runs/top_closure.rst`, the earlier sign-offs in `run
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition, routed | setup and hold at SS and FF | setup +7.3 ps, hold +4.3 ps | S8 (as S5 to S7) |
+| core clock, partition, routed | setup and hold at SS and FF | setup +5.6 ps, hold +5.0 ps (S8, without the clock pin buffer: +7.3 / +4.3 ps) | S10 (release build) |
 | core clock, top, routed | setup and hold at SS and FF | setup +10.2 ps, hold +15.0 ps, both modes, every corner (TT hold +21.7 ps) | T17 |
 | flat timing, top with 8 partitions | setup and hold | setup +7.3 ps (SS), hold +4.3 ps (FF, inside a partition); out of the partitions +14.4 ps | T17, own check |
 | partition cells, placed / routed | about 25,000 | 25,935 / 28,837 (`TOPK_DEPTH` 7) | P9, P12 |
@@ -34,18 +34,18 @@ of the closure work are in `runs/top_closure.rst`, the earlier sign-offs in `run
 | partition utilization | 54% | 54.3% placed, 56.6% routed | P9, P12 |
 | die outline | near 4:1 | 1,110.24 x 273.78 um, 303,961.5 um2 (4.06:1) | T10 |
 | SLVT share by count | at most 25% | partition 16.8%, top 11.0% | T17, P12 |
-| static IR, partition share | 0.4% | 0.29% VDD, 0.23% VSS | S8 |
+| static IR, partition share | 0.4% | 0.29% VDD | S10 (VSS 0.23% in S8) |
 | static IR, top share, grid by region | 2.0%, with 15% margin | VDD_SW 1.32%, VSS 1.31%, VDD_AO 0.93% (34%, 35%, 54% margin) | T17 (as T13) |
-| partition DRC, LVS, routing | no marker beyond a stock block's | pass | S8 |
+| partition DRC, LVS, routing | no marker beyond a stock block's | pass | S10 |
 | top DRC, LVS, routing, grid, placement, macros | | pass | T17 |
 | top electrical | Liberty's slew, capacitance, fanout | pass | T17 (T13: worst slew 309.5 ps against 320) |
 | chip power, workload | | 649.7 mW | T17 |
 | top clock-pin slew | 60 ps at TT | 49.5 ps (T13: 66.9 ps on 8 pins) | T17 |
 | top port skew | 40 ps | pass at SS, TT and FF, clocks 16 of 16 (T13: 56.8 ps at SS) | T17 |
-| partition power, workload | | 78.8 mW, macros 56.4 mW | S8 |
+| partition power, workload | | 78.8 mW, macros 56.4 mW | S10 |
 | descriptors per 1,000 cycles, lowest port / lost | at least 476 / 0 | 476 / 0 | bench `test=workload` |
 | `TOPK_DEPTH` | 6 to 8, planned 8 | 7 | `runs/topk_depth.rst` |
-| mutants caught, partition / top | 26 of 30 | 30 / 28 (29 / 28 by the design's own bench) | S8, T17 |
+| mutants caught, partition / top | 26 of 30 | 30 / 28 (29 / 28 by the design's own bench) | S10, T17 |
 | RTL coverage, lines and branches | 90% | partition 95.5% and 96.9%, top 97.2% and 96.6% | S7, T10 |
 
 Timing is at the SS corner for setup and FF for hold, with the sign-off's parasitics unless a row says placed.
@@ -132,8 +132,10 @@ Closed:
 - Mutants: partition 30 of 30 with its own bench of every export beat, top 28 of 30 (S8, T17); the top's two
   survivors and two of the control draw are proved equivalent in the design review (section "Mutants that no
   port shows").
-- The partition through scan, clock tree, routing, ECO and GDS: SIGNOFF PASS in S5 to S8 (S7 and S8 each from
-  an empty build folder on a new machine, S8 recorded in `runs/signoff.csv`), setup +7.3 ps, hold +4.3 ps, IR 0.29% / 0.23%, 78.8 mW.
+- The partition through scan, clock tree, routing, ECO and GDS: SIGNOFF PASS in S5 to S8 (setup +7.3 ps, hold
+  +4.3 ps), and with the clock buffer at its pin in S9 and S10; S10 comes from the release build (`make -j2
+  signoff` at c077c41 from an empty build folder, run P14) and is the row in `runs/signoff.csv`: setup +5.6 ps,
+  hold +5.0 ps, IR 0.29%, 78.8 mW, 28 checks.
 - The top: SIGNOFF PASS in T17 (a55117c, `runs/top_closure.rst`, "The views' clock-to-output arcs, and the
   second ECO: T17"), recorded in `runs/signoff.csv`: slack in func and shift at SS, TT and FF (setup +10.2 ps,
   hold +15.0 ps at FF, +21.7 ps at TT), clocks (port skew and clock-pin slew, open since T6, closed by the ECO's
@@ -166,8 +168,8 @@ Closed:
 
 Open (each item with its figure in `signoff/pending`):
 - Release 1.0 is not made. Its build, one `make -j2 signoff` from an empty build folder at c077c41 (P13's
-  partition, the new views), was under way at this commit: the partition had been rebuilt through its ECO, and
-  the top not yet started. The last signed-off databases are S8 and T17, from separate runs, with T17's ECO
+  partition, the new views), was under way at this commit: the partition came out as P13 to the byte and passed
+  its sign-off (S10, recorded), and the top had reached global routing. The last signed-off databases are S8 and T17, from separate runs, with T17's ECO
   and final stages run by hand with the Makefile's recipes. `make views` and `make check-views` last ran on T6's
   databases.
 - Hierarchical against flat timing (`make check-hier-flat`) still fails its 5 ps on one class: hold out of the
