@@ -18,7 +18,7 @@ clean checkout, and release 1.0 is not made. Since T17 the partition builds its 
 merged at 165a59b) and its timing views are written to time as flat timing does (c077c41); with them, the views
 and flat timing agree within 1.0 ps on every path class but hold out of the partitions, which the views read up
 to 9.1 ps pessimistic. The release build, one `make -j2 signoff` from an empty build folder at c077c41, was under
-way at this commit and has not reached sign-off (see "Closed and open"). Flat timing passes on T17. The records
+way at this commit: the partition passed (S10), the top has not reached sign-off (see "Closed and open"). Flat timing passes on T17. The records
 of the closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_backend.rst`.
 
 ## Targets and results
@@ -169,7 +169,8 @@ Closed:
 Open (each item with its figure in `signoff/pending`):
 - Release 1.0 is not made. Its build, one `make -j2 signoff` from an empty build folder at c077c41 (P13's
   partition, the new views), was under way at this commit: the partition came out as P13 to the byte and passed
-  its sign-off (S10, recorded), and the top had reached global routing. The last signed-off databases are S8 and T17, from separate runs, with T17's ECO
+  its sign-off (S10, recorded), and the top was in detailed routing (global route +0.3 ps setup, +11.1 ps hold).
+  `make -j2 signoff` run again in a worktree of c077c41 with the same build folder goes on from the last finished stage. The last signed-off databases are S8 and T17, from separate runs, with T17's ECO
   and final stages run by hand with the Makefile's recipes. `make views` and `make check-views` last ran on T6's
   databases.
 - Hierarchical against flat timing (`make check-hier-flat`) still fails its 5 ps on one class: hold out of the
