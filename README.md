@@ -169,7 +169,7 @@ Closed:
 Open (each item with its figure in `signoff/pending`):
 - Release 1.0 is not made. Its build, one `make -j2 signoff` from an empty build folder at c077c41 (P13's
   partition, the new views), was under way at this commit: the partition came out as P13 to the byte and passed
-  its sign-off (S10, recorded), and the top was in detailed routing (global route +0.3 ps setup, +11.1 ps hold).
+  its sign-off (S10, recorded), and the top was routed (extracted: setup -5.9 ps at SS, hold -6.7 ps at FF, before its ECOs) and in its first ECO.
   `make -j2 signoff` run again in a worktree of c077c41 with the same build folder goes on from the last finished stage. The last signed-off databases are S8 and T17, from separate runs, with T17's ECO
   and final stages run by hand with the Makefile's recipes. `make views` and `make check-views` last ran on T6's
   databases.
