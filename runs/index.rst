@@ -60,6 +60,7 @@ T14    afg_top     aa447ce      GDS             +7.0        0         +5.1      
 T15    afg_top     68a2ef6      ECO, stopped    -94.4       --        -6.6      --        --     -- (13)
 T16    afg_top     e0e8045      GDS             +9.4        --        -6.2      0         0      -- (2)(15)
 T17    afg_top     a55117c      GDS, sign-off   +10.2       0         +15.0     0         0      37,147 / 77.6% (2)(16)
+T18    afg_top     c077c41      ECO, stopped    -5.9        --        -6.7      0         0      -- (17)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
 (1) P5: hold with ideal clocks, before any hold repair. P6: the router's violations; the sign-off's drc passes.
@@ -109,8 +110,9 @@ T17    afg_top     a55117c      GDS, sign-off   +10.2       0         +15.0     
 (17) The release build: ``make -j2 signoff`` at c077c41 from an empty build folder (worktree of that commit),
      with P13 merged (165a59b). The partition's databases came out as P13's to the byte (``eco.odb``), and its
      sign-off S10 (``signoff run signoff/afg_port.toml -j 6 --record``, from ``make signoff``) gave SIGNOFF PASS
-     with 28 checks, recorded in ``runs/signoff.csv``; cells and utilization are the sign-off's. The top of the
-     same build was still running at this row's commit.
+     with 28 checks, recorded in ``runs/signoff.csv``; cells and utilization are the sign-off's. T18 is the top
+     of the same build: routed with no violation, timing the flow's own extraction before its ECOs; the first ECO
+     was rerouting when the session ended and stopped with it (``top_closure.rst``, "The release build").
 
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan

@@ -169,9 +169,9 @@ Closed:
 Open (each item with its figure in `signoff/pending`):
 - Release 1.0 is not made. Its build, one `make -j2 signoff` from an empty build folder at c077c41 (P13's
   partition, the new views), was under way at this commit: the partition came out as P13 to the byte and passed
-  its sign-off (S10, recorded), and the top was routed (extracted: setup -5.9 ps at SS, hold -6.7 ps at FF, before its ECOs) and in its first ECO.
-  `make -j2 signoff` run again in a worktree of c077c41 with the same build folder goes on from the last finished stage. The last signed-off databases are S8 and T17, from separate runs, with T17's ECO
-  and final stages run by hand with the Makefile's recipes. `make views` and `make check-views` last ran on T6's
+  its sign-off (S10, recorded), and the top (T18) was routed (extracted: setup -5.9 ps at SS, hold -6.7 ps at FF, before its ECOs) and stopped in its first ECO with the session.
+  `make -j2 signoff` run again in a worktree of c077c41 with the same build folder goes on from the last finished stage. The last signed-off databases are S10 (partition, this build) and T17 (top, built on S8, with its ECO and
+  final stages run by hand with the Makefile's recipes). `make views` and `make check-views` last ran on T6's
   databases.
 - Hierarchical against flat timing (`make check-hier-flat`) still fails its 5 ps on one class: hold out of the
   partitions reads up to 9.1 ps worse with the views at SS (8.1 ps at FF), on the safe side, since a view has one
