@@ -134,15 +134,12 @@ build/afg_port/afg_port_shift_%.lib: build/afg_port/stamps/abstract
 build/afg_port/afg_port_%.lib: build/afg_port/stamps/abstract
 	CORNER=$* $(OPENROAD) flow/afg_port/abstract.tcl 2>&1 | tee build/afg_port/abstract_$*.log
 build/afg_port/afg_port.lef build/afg_port/afg_port_SS.latency: build/afg_port/afg_port_SS.lib
-# each view's early derate, which the top's SDC reads, comes from the view's session
-PORT_DERATES := $(PORT_VIEWS:.lib=.early_derate) $(PORT_SHIFT_VIEWS:.lib=.early_derate)
-$(PORT_DERATES): %.early_derate: %.lib
 
 port-backend: build/afg_port/afg_port.gds $(PORT_VIEWS) $(PORT_SHIFT_VIEWS)
 
 # top level
 
-TOP_SETUP := flow/afg_top/setup.tcl $(KIT_FLOW) build/afg_port/afg_port.lef $(PORT_VIEWS) $(PORT_DERATES)
+TOP_SETUP := flow/afg_top/setup.tcl $(KIT_FLOW) build/afg_port/afg_port.lef $(PORT_VIEWS)
 TOP_FUNC := $(TOP_SETUP) constraints/afg_top.func.sdc
 TOP_BACKEND := flow/afg_top/backend.tcl flow/lib/corners.tcl $(TOP_FUNC) constraints/afg_top.flow.sdc
 

@@ -17,28 +17,8 @@ set_case_analysis 0 [get_ports test_mode]
 # derates
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-# The partition's views (hierarchical timing only): each view's clock-to-output arcs are the partition's latest
-# paths, and its earliest paths are shorter by more than the 5% derate; the view's writer gives the early derate
-# that keeps every such arc at or under the earliest path (flow/afg_port/abstract.tcl, "Early derate"). Sign-off
-# reads its corner's value; a flow session takes the smallest over the corners that it loads (view_corners, set
-# by the flow's scripts). Flat, the partition's cells carry the derates above, and before the partition is built
-# (the early check) its stand-in has no arcs to derate: only a view's library (afg_port_<corner>) takes one.
-if {[llength [get_lib_cells -quiet afg_port_*/afg_port]]} {
-    if {[info exists ::env(SIGNOFF_CORNER)]} {
-        set view_corners [list [string map {_shift {}} $::env(SIGNOFF_CORNER)]]
-    } elseif {[info exists ::view_corners]} {
-        set view_corners $::view_corners
-    } else {
-        error "the partition's views are loaded, but neither SIGNOFF_CORNER nor view_corners names their corner"
-    }
-    set view_derate 1.0
-    foreach view_corner $view_corners {
-        set channel [open build/afg_port/afg_port_$view_corner.early_derate]
-        set view_derate [expr {min($view_derate, [string trim [read $channel]])}]
-        close $channel
-    }
-    set_timing_derate -early -cell_delay $view_derate [get_lib_cells */afg_port]
-}
+# The partition's views carry an early twin of each clock-to-output arc, set to the partition's earliest path
+# under these derates, so the views take them as the top's own cells do.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

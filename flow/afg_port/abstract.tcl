@@ -175,6 +175,23 @@ proc table_value {index values x} {
     return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }
 
+# Early clock-to-output arcs
+# write_timing_model writes each clock-to-output arc from the partition's latest path, and the top derates it early
+# by 0.95 like its own cells. The earliest path to an output is 7 to 10% shorter than the latest, by a different
+# amount at each output, so no one derate fits them all (the smallest ratio, at init_done, left hold out of the
+# other outputs up to 9.1 ps pessimistic on T17's top). Each arc therefore gets an early twin, whose tables are
+# the latest ones scaled so that 0.95 of them gives the earliest path at the output's own load. The twin's
+# condition is the clock pin, which the top never holds at 1, so OpenSTA keeps both arcs and takes the later
+# for setup and the earlier for hold. The unconditional arc is the latest under any case analysis.
+set view_derate 0.95
+set early_scales {}
+dict for {key arc} $latest {
+    if {![dict exists $earliest $key] || $arc <= 0.0} {
+        error "[join $key]: no early path, or a clock-to-output arc of $arc ps"
+    }
+    dict set early_scales $key [expr {min(1.0, [dict get $earliest $key] / ($view_derate * $arc))}]
+}
+
 # The clock-to-output arcs of write_timing_model read 7 to 9 ps later than the partition's own latest path at the
 # same load (exp_last on P13 at SS: 378.97 ps at 2.88 fF, against 371.59 ps timed at 3.08 fF), and setup out of
 # the partitions read 8 to 10 ps worse than flat on T17's top. The cause inside write_timing_model was not found;
@@ -194,6 +211,7 @@ set kind ""
 set edge ""
 set replaced 0
 set ranged 0
+set early_arcs 0
 set moved {}
 set arc_edge ""
 set arc_index {}
@@ -225,6 +243,7 @@ foreach line $lines {
     }
     if {[regexp {^\s*timing\(\)} $line]} {
         set group [list $line]
+        set early_group [list $line]
         set kind ""
         set arc_edge ""
         lappend written $line
@@ -256,6 +275,9 @@ foreach line $lines {
             set shift [expr {[dict get $latest $key] - [table_value $arc_index $values [dict get $output_loads $pin]]}]
             dict set moved $key $shift
             set line "${indent}values(\"[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]$tail"
+            set scale [dict get $early_scales $key]
+            set early_line "${indent}values(\"[join [lmap value $values \
+                {format %.5f [expr {($value + $shift) * $scale}]}] ,]$tail"
             set arc_edge ""
         }
         if {[regexp {^(\s*)values\("([^"]+)("\);.*)$} $line -> indent values tail]
@@ -271,9 +293,20 @@ foreach line $lines {
         }
         lappend group $line
         lappend written $line
+        if {[info exists early_line]} {
+            lappend early_group $early_line
+            unset early_line
+        } else {
+            lappend early_group $line
+        }
         # the group's closing brace, at the indent of its opening line
         regexp {^(\s*)} [lindex $group 0] -> indent
         if {$line eq "$indent\}"} {
+            if {$kind in {rising_edge falling_edge}} {
+                lappend written [lindex $early_group 0] "$indent  when : \"core_clk\";" \
+                    "$indent  sdf_cond : \"core_clk == 1'b1\";" {*}[lrange $early_group 1 end]
+                incr early_arcs
+            }
             set group {}
         }
         continue
@@ -303,55 +336,27 @@ puts "abstract: $view, $replaced checks derated, as tables over [llength $check_
     $ranged input loads as ranges, [dict size $moved] clock-to-output tables moved by up to\
     [format %.2f $largest_shift] ps ([join $largest_key])"
 
-# Early derate of the view's clock-to-output arcs
-# write_timing_model writes each clock-to-output arc from the partition's latest path, without derates, and the
-# top derates that arc early like its own cells. The partition's earliest path to the same pin is shorter than
-# the latest by more than the derates' 5% each way, since the kit's minimum pin capacitances and the slews that
-# follow from them shorten every stage (init_done at the slow corner on S8: 451.3 ps early against 524.9 late,
-# where 0.95 and 1.05 of one delay give 474.9 and 524.9). With 0.95 on the arc, hold out of the partition read
-# up to 26.5 ps better than flat timing on T16. So the smallest ratio of each output's earliest arrival (the
-# SDC's derates in place) to its arc (derates set aside, as the model writes it) is the early derate that puts
-# every arc at or under the partition's own earliest path; the top's SDC sets it on the view's cells.
-set early_derate 1.0
-set early_pin ""
-# each output's earliest arrival over both edges, against its latest over both edges (the moved arcs' own values)
-proc extreme {arrivals pick} {
-    set result {}
-    dict for {key arrival} $arrivals {
-        set name [lindex $key 0]
-        if {![dict exists $result $name] || [expr {$pick eq "min" ? $arrival < [dict get $result $name] :
-                $arrival > [dict get $result $name]}]} {
-            dict set result $name $arrival
-        }
-    }
-    return $result
+# early arcs against the timed output edges
+if {![dict size $latest] || $early_arcs * 2 != [dict size $latest]} {
+    error "$early_arcs early arcs for [dict size $latest] timed output edges"
 }
-set earliest [extreme $earliest min]
-set latest [extreme $latest max]
-dict for {pin_name arc} $latest {
-    if {![dict exists $earliest $pin_name] || $arc <= 0.0} {
-        error "$pin_name: no early path, or a clock-to-output arc of $arc ps"
+set lowest_scale 2.0
+set highest_scale 0.0
+dict for {key scale} $early_scales {
+    if {$scale < $lowest_scale} {
+        set lowest_scale $scale
+        set lowest_key $key
     }
-    set ratio [expr {[dict get $earliest $pin_name] / $arc}]
-    if {$ratio < $early_derate} {
-        set early_derate $ratio
-        set early_pin $pin_name
+    if {$scale > $highest_scale} {
+        set highest_scale $scale
+        set highest_key $key
     }
 }
-if {![dict size $latest] || $early_derate < 0.8} {
-    error "early derate $early_derate from [dict size $latest] outputs lies under 0.8"
+if {$lowest_scale < 0.85} {
+    error "early arc of [join $lowest_key] scaled to $lowest_scale of its latest path"
 }
-# never less derate than the SDC's own 5% (with no parasitics, in CI, the ratio can reach 0.95)
-if {$early_derate > 0.95} {
-    set early_derate 0.95
-}
-# rounded down, so that no arc reads later than its earliest path
-set early_derate [expr {floor($early_derate * 1000.0) / 1000.0}]
-set channel [open $out_dir/$name.early_derate w]
-puts $channel $early_derate
-close $channel
-puts "abstract: early derate $early_derate on $view's clock-to-output arcs, set by $early_pin,\
-    over [dict size $latest] outputs"
+puts "abstract: $early_arcs early arcs, scaled by [format %.4f $lowest_scale] ([join $lowest_key]) to\
+    [format %.4f $highest_scale] ([join $highest_key]) of the latest"
 
 if {$mode eq "func" && $corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/afg_port.lef

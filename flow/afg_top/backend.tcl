@@ -1,8 +1,6 @@
 # afg_top settings from scan insertion to the final database
 source flow/afg_top/setup.tcl
 source flow/lib/corners.tcl
-# slow and fast views from scan insertion on (flow/lib/corners.tcl)
-set view_corners {SS FF}
 
 set flow_sdc constraints/afg_top.flow.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}

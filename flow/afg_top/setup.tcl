@@ -3,8 +3,6 @@ source flow/lib/kit.tcl
 
 set level_lefs build/afg_port/afg_port.lef
 set level_libs build/afg_port/afg_port_CORNER.lib
-# the views' corners that a session loads, whose early derates the SDC reads (floorplan and placement: slow)
-set view_corners {SS}
 
 set main_sdc constraints/afg_top.func.sdc
 set supply_nets {VDD_AO VDD_SW VSS}

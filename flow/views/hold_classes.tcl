@@ -42,8 +42,6 @@ set level_libs [input_file HOLD_VIEW_LIB $view]
 
 read_kit_lefs
 read_kit_liberty FF
-# the fast view's early derate, which the SDC reads
-set view_corners {FF}
 read_db $odb
 set block [ord::get_db_block]
 
