@@ -235,12 +235,13 @@ Open items
 ----------
 
 * Release 1.0 is not made. It needs both levels' SIGNOFF PASS from one ``make signoff`` of a clean checkout; that
-  build, at commit c077c41 with P13's partition and the rewritten views, was under way at this note's commit, and
-  its top has not been built. S8 and T17 are the last signed-off databases, from separate runs.
-* Hierarchical against flat timing (the project's own check, 5 ps): with P13's partition and the rewritten views on
-  T17's top, setup and hold into the partitions and setup out of them agree within 1.0 ps, and hold out of the
-  partitions reads up to 9.1 ps worse with the views at SS (8.1 ps at FF), since one early derate serves all 73
-  partition outputs. Flat timing over both levels passes on T17 (setup +7.3 ps at SS, hold +4.3 ps at FF).
+  build, at commit e6ef192 (P13's partition, the rewritten views with an early twin of each clock-to-output arc),
+  was under way at this note's commit. S10 (partition) and T17 (top) are the last signed-off databases, from
+  separate runs.
+* Hierarchical against flat timing (the project's own check, 5 ps): with P13's partition and the views of e6ef192
+  on T17's top, every class of path between the partitions and the top agrees within 1.2 ps at SS and FF in both
+  modes. The check has not yet run on a build made with these views. Flat timing over both levels passes on T17
+  (setup +7.3 ps at SS, hold +4.3 ps at FF).
 * The top's logic is placed by the global placer alone, and the top is over twice its planned size (37,147 routed
   cells against about 16,000, T17).
 * The views of ``make views`` and their check date from T6.

@@ -27,6 +27,7 @@ P12a   afg_port    (11)         ECO, stopped    -8.4        --        +3.1      
 S8     afg_port    237bd9b      GDS, S8 (PASS)  +7.3        0         +4.3      0         0 (1)  28,837 / 56.6% (14)
 P13    afg_port    478b3b6      GDS, S9 (PASS)  +5.6        0         +5.0      0         0 (1)  -- (14)
 P14    afg_port    c077c41      GDS, S10 (PASS) +5.6        0         +5.0      0         0 (1)  28,934 / 56.7% (17)
+P15    afg_port    e6ef192      under way       --          --        --        --        --     -- (18)
 T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
                    commit
 T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
@@ -60,7 +61,8 @@ T14    afg_top     aa447ce      GDS             +7.0        0         +5.1      
 T15    afg_top     68a2ef6      ECO, stopped    -94.4       --        -6.6      --        --     -- (13)
 T16    afg_top     e0e8045      GDS             +9.4        --        -6.2      0         0      -- (2)(15)
 T17    afg_top     a55117c      GDS, sign-off   +10.2       0         +15.0     0         0      37,147 / 77.6% (2)(16)
-T18    afg_top     c077c41      ECO, stopped    -5.9        --        -6.7      0         0      -- (17)
+T18    afg_top     c077c41      ECO, stopped    -5.9        --        -6.7      0         0      -- (17)(18)
+T19    afg_top     e6ef192      under way       --          --        --        --        --     -- (18)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
 (1) P5: hold with ideal clocks, before any hold repair. P6: the router's violations; the sign-off's drc passes.
@@ -113,6 +115,12 @@ T18    afg_top     c077c41      ECO, stopped    -5.9        --        -6.7      
      with 28 checks, recorded in ``runs/signoff.csv``; cells and utilization are the sign-off's. T18 is the top
      of the same build: routed with no violation, timing the flow's own extraction before its ECOs; the first ECO
      was rerouting when the session ended and stopped with it (``top_closure.rst``, "The release build").
+
+(18) The release build again, at e6ef192, whose partition views carry an early twin of each clock-to-output arc
+     (``top_closure.rst``, "Early clock-to-output arcs"): ``make -j2 signoff`` from an empty build folder in a
+     worktree of that commit. T18's first ECO, resumed in the next session, stopped on DRT-1231 after 70 minutes
+     of rerouting and started its second attempt; T18 was then given up, since its views are not the ones
+     released.
 
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan

@@ -15,10 +15,10 @@ slack in both modes at every corner, setup +10.2 ps, hold +15.0 ps; clocks, open
 electrical, drc, LVS, routing and IR drop on the grid by region, VDD_SW 1.32%, VSS 1.31%, VDD_AO 0.93% against
 2.0%). T17 was built on S8's partition, so the two rows come from different builds, not from one `make signoff` of a
 clean checkout, and release 1.0 is not made. Since T17 the partition builds its clock tree from a buffer at its clock pin (P13,
-merged at 165a59b) and its timing views are written to time as flat timing does (c077c41); with them, the views
-and flat timing agree within 1.0 ps on every path class but hold out of the partitions, which the views read up
-to 9.1 ps pessimistic. The release build, one `make -j2 signoff` from an empty build folder at c077c41, was under
-way at this commit: the partition passed (S10), the top has not reached sign-off (see "Closed and open"). Flat timing passes on T17. The records
+merged at 165a59b) and its timing views are written to time as flat timing does (c077c41), with an early twin of
+each clock-to-output arc (e6ef192): on T17's top with P13's partition, the views and flat timing agree within 1.2 ps
+on every path class. The release build, one `make -j2 signoff` from an empty build folder at e6ef192, was under way
+at this commit and has not reached sign-off (see "Closed and open"). Flat timing passes on T17. The records
 of the closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_backend.rst`.
 
 ## Targets and results
@@ -97,7 +97,7 @@ and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs
 | UPF | every name of `upf/afg_top.upf` against the netlist and the grid | top `synth.v` | pass |
 | power cycle, gate level | the same sequence on the top's final netlist (Icarus, kit models), partitions as RTL | top `final.v` | pass (T17) |
 | flat timing | `sta` on both netlists and SPEFs, func and shift at SS and FF | both `final.v` | pass (T17): setup +7.3 ps at SS, hold +4.3 ps at FF (inside a partition), out of the partitions +14.4 ps; both modes (T16: fail, hold -6.2 ps) |
-| views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, in `make checks` from c077c41) | T17's top with P13's partition and views (c077c41) | fail: hold out of the partitions up to 9.1 ps worse with the views (SS; 8.1 ps at FF), from one early derate per view; setup and hold into the partitions and setup out of them within 1.0 ps (T17 with S8's views: setup into the partitions up to 24.1 ps better with the views) |
+| views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, in `make checks` from c077c41) | T17's top with P13's partition and the views of e6ef192 (script run by hand, hierarchical side against earlier flat tables) | pass: every class within 1.2 ps (with c077c41's views: hold out of the partitions up to 9.1 ps worse with the views); not yet run by `make checks` on a build with these views |
 | levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass (T17, 267,843 cells) |
 | IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` | sign-off outputs | pass (S7, T17) |
 | shift views | the partition's shift views against its func views at SS, TT and FF, within 0.01 ps | partition views | pass (P12 views, run with T13, largest difference 0.00064 ps) |
@@ -144,8 +144,9 @@ Closed:
   first one's extracted wires, which closed T16's 6.2 ps hold miss on a trimmed flop's scan link.
 - The partition views' clock-to-output arcs: OpenSTA's timing model writes them from the latest path only, and
   the earliest is up to 10.7% shorter, so hold out of the partitions read up to 26.5 ps better with the views
-  than flat. Each view's session now writes the early derate that keeps every arc at or under its earliest path
-  (0.892 to 0.901), and the top's SDCs set it on the views: out-of hold now agrees within 3.8 ps at FF.
+  than flat. Each arc now has an early twin, conditioned on the clock pin, whose tables give the partition's
+  earliest path under the top's 0.95 derate (e6ef192, record section "Early clock-to-output arcs"); one early
+  derate per view before it (T17, c077c41) left hold out of the partitions up to 9.1 ps pessimistic.
 - Flat timing (own check) passes on T17 in both modes: setup +7.3 ps at SS, hold +4.3 ps at FF (inside a
   partition), +14.4 ps out of the partitions.
 - The grid by region (VDD_SW and VSS over the partitions, VDD_AO and VSS over the strips and channels, a
@@ -164,19 +165,21 @@ Closed:
   section "Views that time as flat does"). Setup into the partitions, which read up to 24.1 ps better with S8's
   views, now agrees within 1.0 ps, as do hold into them and setup out of them. P13 (the clock buffer at the
   partition's pin, sign-off S9 PASS) is merged, since without it the top's clock gate drives the partition's
-  clock wire as a lump that no view setting matches.
+  clock wire as a lump that no view setting matches. With the early arcs (e6ef192), hold out of the partitions
+  agrees within 1.2 ps too, and `tests/compare_hier_flat.sh` passes on that pair; `signoff run --only slack` reads
+  the arcs alike (worst hold at FF +15.0 ps inside the top, against +11.6 ps out of a partition before).
 
 Open (each item with its figure in `signoff/pending`):
-- Release 1.0 is not made. Its build, one `make -j2 signoff` from an empty build folder at c077c41 (P13's
-  partition, the new views), was under way at this commit: the partition came out as P13 to the byte and passed
-  its sign-off (S10, recorded), and the top (T18) was routed (extracted: setup -5.9 ps at SS, hold -6.7 ps at FF, before its ECOs) and stopped in its first ECO with the session.
-  `make -j2 signoff` run again in a worktree of c077c41 with the same build folder goes on from the last finished stage. The last signed-off databases are S10 (partition, this build) and T17 (top, built on S8, with its ECO and
-  final stages run by hand with the Makefile's recipes). `make views` and `make check-views` last ran on T6's
-  databases.
-- Hierarchical against flat timing (`make check-hier-flat`) still fails its 5 ps on one class: hold out of the
-  partitions reads up to 9.1 ps worse with the views at SS (8.1 ps at FF), on the safe side, since a view has one
-  early derate for its 73 outputs (the smallest ratio of earliest to latest path). A second, early arc for each
-  output changed no slack and was taken out. Flat timing, which passes on T17, stands guard.
+- Release 1.0 is not made. Its build, one `make -j2 signoff` from an empty build folder at e6ef192 (P15 and
+  T19), was under way at this commit. The build before it, at c077c41 (P14 and T18), passed the partition's
+  sign-off (S10, the row in `runs/signoff.csv`) and was given up in the top's first ECO, since its views are not
+  the ones released. `make -j2 signoff` run again in a worktree of e6ef192 with the same build folder goes on
+  from the last finished stage. The last signed-off databases are S10 (partition) and T17 (top, built on S8,
+  with its ECO and final stages run by hand with the Makefile's recipes). `make views` and `make check-views`
+  last ran on T6's databases.
+- Hierarchical against flat timing (`make check-hier-flat`) has not run on a build with the early arcs; on T17's
+  top with P13's partition and those views, every class agrees within 1.2 ps. Flat timing, which passes on T17,
+  stands guard.
 - Placement does not follow the floorplan (class 1 of the closure work): the slices' registers stand up to 305 um
   from their partitions, so an isolation flop cannot sit both with its clamps and with its partition's branch.
   Placement regions over-packed the centre in every trial (T7).
