@@ -14,10 +14,12 @@ set out [setting VIEWS_OUT build/views]
 set top_odb [setting VIEWS_TOP_ODB build/afg_top/final.odb]
 set top_spef [string map [list CORNER $corner] [setting VIEWS_TOP_SPEF build/signoff/afg_top/parasitics/CORNER.spef]]
 set level_lefs [setting VIEWS_PORT_LEF build/afg_port/afg_port.lef]
-set level_libs [setting VIEWS_PORT_LIB build/afg_port/afg_port_CORNER.lib]
 if {$mode ni {func shift} || $corner ni {SS TT FF}} {
     error "MODE must be func or shift and CORNER one of SS TT FF, not $mode and $corner"
 }
+# The shift model reads the partition's shift views, as the top's sign-off does in its shift corners.
+set level_libs [setting VIEWS_PORT_LIB [dict get {func build/afg_port/afg_port_CORNER.lib
+    shift build/afg_port/afg_port_shift_CORNER.lib} $mode]]
 file mkdir $out/lib $out/lef $out/sdc
 set view_corners [list $corner]
 
