@@ -118,14 +118,18 @@ class Canvas:
             x += (len(glyph[0]) + 1) * scale
 
 
-def draw(net, points, supply, out):
+def extent(readings):
+    """Lowest and highest x and y over the points of every net."""
+    points = [point for net_points in readings.values() for point in net_points]
+    return (min(point[0] for point in points), max(point[0] for point in points),
+            min(point[1] for point in points), max(point[1] for point in points))
+
+
+def draw(net, points, supply, out, frame):
     """Worst drop of the points in each bin, north up, with a scale bar; returns the figures of the net."""
     drops = [((supply - volts) if supply > 0 else volts) * 1000.0 for _, _, volts, _, _ in points]
     worst = max(range(len(points)), key=drops.__getitem__)
-    x_low = min(point[0] for point in points)
-    x_high = max(point[0] for point in points)
-    y_low = min(point[1] for point in points)
-    y_high = max(point[1] for point in points)
+    x_low, x_high, y_low, y_high = frame
     # Bins of a micron or more hold several rows of cells, so the map shows no stripes at the row pitch.
     step = max(max(x_high - x_low, y_high - y_low) / BINS, 1.0)
     bin_columns = int((x_high - x_low) / step) + 1
@@ -133,11 +137,18 @@ def draw(net, points, supply, out):
     zoom = max(1, PICTURE // max(bin_columns, bin_rows))
     columns = bin_columns * zoom
     rows = bin_rows * zoom
+    # A rail that reaches only block pins (VDD_SW at the top, one point a partition) would show single pixels,
+    # so each point of a sparse net fills a square of bins around it.
+    spread = 2 if len(points) * 20 < bin_columns * bin_rows else 0
     grid = [None] * (bin_columns * bin_rows)
     for (x, y, _, _, _), drop in zip(points, drops):
-        cell = (bin_rows - 1 - int((y - y_low) / step)) * bin_columns + int((x - x_low) / step)
-        if grid[cell] is None or drop > grid[cell]:
-            grid[cell] = drop
+        row = bin_rows - 1 - int((y - y_low) / step)
+        column = int((x - x_low) / step)
+        for near_row in range(max(row - spread, 0), min(row + spread + 1, bin_rows)):
+            for near_column in range(max(column - spread, 0), min(column + spread + 1, bin_columns)):
+                cell = near_row * bin_columns + near_column
+                if grid[cell] is None or drop > grid[cell]:
+                    grid[cell] = drop
 
     top_drop = max(drops[worst], 1e-9)
     margin = 12
@@ -197,10 +208,13 @@ def main():
     reference = max([*supplies.values(), *given.values()])
     if reference <= 0:
         raise MapError("no net has a supply above 0 V, so there is no reference for the percentages")
+    readings = {net: read_voltages(folder / f"{net}.voltage.csv") for net in nets}
+    # Every net of the run is drawn over the same extent, so that the maps of one level lie over each other.
+    frame = extent(readings)
     print(f"{'net':<8} {'supply':>7} {'points':>8} {'worst mV':>9} {'worst %':>8} {'mean mV':>8}  location")
     for net in nets:
-        points = read_voltages(folder / f"{net}.voltage.csv")
-        worst, point, mean, picture = draw(net, points, supplies[net], out)
+        points = readings[net]
+        worst, point, mean, picture = draw(net, points, supplies[net], out, frame)
         x, y, _, instance, layer = point
         print(f"{net:<8} {supplies[net]:>6.3f}V {len(points):>8} {worst:>9.3f} {worst / reference / 10:>7.2f}% "
               f"{mean:>8.3f}  ({x:.2f}, {y:.2f}) um, {instance} on {layer}, map {picture}")
