@@ -390,7 +390,7 @@ views: $(VIEW_LIBS) $(VIEWS)/pins/afg_top_pins.csv build/afg_top/afg_top.gds bui
 	for level in afg_top afg_port; do for corner in $(VIEW_CORNERS); do \
 		cp build/signoff/$$level/parasitics/$$corner.spef $(VIEWS)/spef/$${level}_$$corner.spef || exit 1; done; done
 	cp upf/afg_top.upf $(VIEWS)/upf/
-	python3 tests/ir_maps.py build/signoff/afg_top/ir --nets VDD_SW,VDD_AO,VSS --out $(VIEWS)/ir/afg_top
+	python3 tests/ir_maps.py build/signoff/afg_top/ir --nets VDD_SW,VDD_AO,VSS --out $(VIEWS)/ir
 	python3 tests/ir_maps.py build/signoff/afg_port/ir --nets VDD,VSS --out $(VIEWS)/ir/afg_port
 
 $(VIEWS)/stamps/abstract: build/afg_top/final.odb build/afg_port/afg_port.lef $(PORT_VIEWS) flow/views/abstract.tcl \
