@@ -393,7 +393,8 @@ views: $(VIEW_LIBS) $(VIEWS)/pins/afg_top_pins.csv build/afg_top/afg_top.gds bui
 	python3 tests/ir_maps.py build/signoff/afg_top/ir --nets VDD_SW,VDD_AO,VSS --out $(VIEWS)/ir
 	python3 tests/ir_maps.py build/signoff/afg_port/ir --nets VDD,VSS --out $(VIEWS)/ir/afg_port
 
-$(VIEWS)/stamps/abstract: build/afg_top/final.odb build/afg_port/afg_port.lef $(PORT_VIEWS) flow/views/abstract.tcl \
+$(VIEWS)/stamps/abstract: build/afg_top/final.odb build/afg_port/afg_port.lef $(PORT_VIEWS) $(PORT_SHIFT_VIEWS) \
+		flow/views/abstract.tcl \
 		$(TOP_SETUP) constraints/afg_top.func.sdc constraints/afg_top.shift.sdc \
 		$(foreach corner,$(VIEW_CORNERS),build/signoff/afg_top/parasitics/$(corner).spef) FORCE
 	$(call stamp)
