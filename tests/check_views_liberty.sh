@@ -36,11 +36,19 @@ session() {
     local status=$?
     local errors
     errors=$(grep -E '^Error' "$log" | head -n 3)
+    # A SPEF that names what the netlists lack is of another design or an older run, and only physical cells
+    # (fill, taps, decaps) may become black boxes.
+    local strays
+    strays=$(grep -E '^Warning.*(not found|unknown)' "$log" | grep -v -E 'module (FILLER|TAPCELL|DECAP)\S* not found' \
+        | head -n 3)
     if [ $status -eq 124 ]; then
         echo "views_liberty FAIL: timed out after $limit s, see $log"
         return 1
     elif [ -n "$errors" ]; then
         echo "views_liberty FAIL: $errors (see $log)"
+        return 1
+    elif [ -n "$strays" ]; then
+        echo "views_liberty FAIL: $strays (see $log)"
         return 1
     elif [ $status -ne 0 ]; then
         grep -E '^views_liberty FAIL' "$log" || echo "views_liberty FAIL: sta ended with exit $status, see $log"
