@@ -21,7 +21,6 @@ if {$mode ni {func shift} || $corner ni {SS TT FF}} {
 set level_libs [setting VIEWS_PORT_LIB [dict get {func build/afg_port/afg_port_CORNER.lib
     shift build/afg_port/afg_port_shift_CORNER.lib} $mode]]
 file mkdir $out/lib $out/lef $out/sdc
-set view_corners [list $corner]
 
 read_kit_lefs
 read_kit_liberty $corner
@@ -72,9 +71,7 @@ puts "views: [llength $held] clock gate enables held at 1 made don't-care"
 write_timing_model -library_name afg_top_${mode}_$corner -cell_name afg_top $out/lib/afg_top_${mode}_$corner.lib
 
 # SDC with the clock drivers restored, and the reference registers by name
-# The don't-care enables above are a workaround of this timer, so they are left out of the SDC. So is the early
-# derate on the partition's view: it names the SS view's library, which the chip team does not get, and their
-# timing of the netlists takes the partition's own cells with the 5% derates.
+# The don't-care enables above are a workaround of this timer, so they are left out of the SDC.
 if {$corner eq "SS"} {
     foreach arguments $clock_drivers {
         set_driving_cell {*}$arguments
@@ -85,11 +82,6 @@ if {$corner eq "SS"} {
     set lines [split [read $stream] "\n"]
     close $stream
     set lines [lsearch -all -inline -not -glob $lines "set_logic_dc *"]
-    set view_derates [lsearch -all -regexp $lines {^set_timing_derate .*get_lib_cells \{afg_port_}]
-    if {[llength $view_derates] != 1} {
-        error "$sdc: [llength $view_derates] early derates on the partition's view, one expected"
-    }
-    set lines [lreplace $lines [lindex $view_derates 0] [lindex $view_derates 0]]
     set stream [open $sdc w]
     puts -nonewline $stream [join $lines "\n"]
     close $stream
