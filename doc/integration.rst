@@ -180,7 +180,9 @@ Hand-off views
 ``make views`` writes the views into ``build/views`` from the final databases of both levels and from the sign-off
 runs' parasitics and drop results, so it needs ``make signoff`` first. ``make check-views`` reads the GDS, LEF, pin
 table and Liberty models back with tools that did not write them, and then a damaged copy of each, which must fail.
-Both were last run on T6's databases (3.5 and 12 minutes); the views of later runs have not been written.
+Their recipes were last run on T17's databases, by hand outside ``make`` (whose stamps would have built the top
+again): every view was written and read back, and each damaged copy failed as expected (30 minutes in all, the
+flat sessions of the Liberty check about 6 minutes a corner). The shift models read the partition's shift views.
 
 ==============  ======================================  ===================  ==================================
 view            files                                   modes, corners       read back by ``make check-views``
@@ -194,13 +196,15 @@ Liberty         ``lib/afg_top_MODE_CORNER.lib``         func, shift at       sta
                                                         SS, TT, FF           timing of both netlists
 netlists        ``netlist/afg_top.v``,                  one                  not read (copies of the netlists
                 ``netlist/afg_port.v``                                       of the flat reference)
-SPEF            ``spef/LEVEL_CORNER.spef``, both        SS, TT, FF           not read (copies of the sign-off
-                levels                                                       parasitics of the flat reference)
+SPEF            ``spef/LEVEL_CORNER.spef``, both        SS, TT, FF (one      not read (copies of the sign-off
+                levels                                  RC corner, so the    parasitics of the flat reference)
+                                                        three are equal)
 SDC             ``sdc/afg_top.MODE.sdc``                func, shift          not read
 UPF             ``upf/afg_top.upf``                     one                  not read (``make check-upf``)
 pin order       ``pins/afg_top_pins.csv``               one                  against the DEF and the LEF
 IR maps         ``ir/VDD_SW.png``, ``ir/VDD_AO.png``,   workload power       not read (drawn from the sign-off
-                ``ir/VSS.png``                                               drop results)
+                ``ir/VSS.png``, and the partition's                          drop results)
+                ``ir/afg_port/VDD.png``, ``VSS.png``
 ==============  ======================================  ===================  ==================================
 
 The GDS check also requires the partition's own GDS to match its DEF, and a copy of the top GDS with an empty
@@ -244,4 +248,4 @@ Open items
   (setup +7.3 ps at SS, hold +4.3 ps at FF).
 * The top's logic is placed by the global placer alone, and the top is over twice its planned size (37,147 routed
   cells against about 16,000, T17).
-* The views of ``make views`` and their check date from T6.
+* ``make views`` and ``make check-views`` have not run on the release build; their recipes ran by hand on T17.

@@ -26,7 +26,7 @@ P12    afg_port    e34fa51      GDS, S7 (PASS)  +7.3        0         +4.3      
 P12a   afg_port    (11)         ECO, stopped    -8.4        --        +3.1      0         --     --
 S8     afg_port    237bd9b      GDS, S8 (PASS)  +7.3        0         +4.3      0         0 (1)  28,837 / 56.6% (14)
 P13    afg_port    478b3b6      GDS, S9 (PASS)  +5.6        0         +5.0      0         0 (1)  -- (14)
-P14    afg_port    c077c41      GDS, S10 (PASS) +5.6        0         +5.0      0         0 (1)  28,934 / 56.7% (17)
+P14    afg_port    c077c41      GDS, S10 PASS   +5.6        0         +5.0      0         0 (1)  28,934 / 56.7% (17)
 P15    afg_port    e6ef192      under way       --          --        --        --        --     -- (18)
 T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
                    commit
