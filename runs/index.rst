@@ -63,6 +63,7 @@ T16    afg_top     e0e8045      GDS             +9.4        --        -6.2      
 T17    afg_top     a55117c      GDS, sign-off   +10.2       0         +15.0     0         0      37,147 / 77.6% (2)(16)
 T18    afg_top     c077c41      ECO, stopped    -5.9        --        -6.7      0         0      -- (17)(18)
 T19    afg_top     e6ef192      under way       --          --        --        --        --     -- (18)
+T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        --        --     32,358 (19)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
 (1) P5: hold with ideal clocks, before any hold repair. P6: the router's violations; the sign-off's drc passes.
@@ -121,6 +122,10 @@ T19    afg_top     e6ef192      under way       --          --        --        
      worktree of that commit. T18's first ECO, resumed in the next session, stopped on DRT-1231 after 70 minutes
      of rerouting and started its second attempt; T18 was then given up, since its views are not the ones
      released.
+
+(19) T17's placed database with the slices moved over their partitions by script (branch ``slices``, not merged;
+     ``top_closure.rst``, "Slices over their partitions by script"). Against T17's own placement, -71.5 ps and
+     -0.31 ns; judged at placement only.
 
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan

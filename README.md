@@ -183,5 +183,7 @@ Open (each item with its figure in `signoff/pending`):
   stands guard.
 - Placement does not follow the floorplan (class 1 of the closure work): the slices' registers stand up to 305 um
   from their partitions, so an isolation flop cannot sit both with its clamps and with its partition's branch.
-  Placement regions over-packed the centre in every trial (T7).
+  Placement regions over-packed the centre in every trial (T7). Moving the slices over their partitions by script
+  after placement (branch `slices`) took setup at placement from -71.5 ps to -189.9 ps, since the central merge
+  reads every slice's data from up to 450 um; a register stage between slice and merge would be an RTL change.
 - The top is over twice its planned size (37,147 routed cells against 16,000), and the chip 24% over its 216,000.
