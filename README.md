@@ -79,7 +79,8 @@ file that the early check, with no partition built, does not have. 58ddb5d fixes
 `ci-early`, `ci-floorplan` and `ci-floorplan-top` then passed (13 minutes), and the whole `.ci/run` then passed from a
 clean clone with an empty HOME at baa68cb (2,323 s, beside no other run). With P13 merged and the views
 rewritten, it passed again from a clean clone with an empty HOME at 7b781b1 (2,052 s, beside the release build's
-partition ECO and sign-off; later commits change docs only). On the present machine, from an empty build folder, the partition took 56 minutes to GDS
+partition ECO and sign-off), and with the views' early arcs at 97576b6 (2,449 s) and 007e4d0 (2,549 s), each beside
+the release build's partition stages. On the present machine, from an empty build folder, the partition took 56 minutes to GDS
 and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs took 27 minutes (S7, -j 4) and
 84 minutes (T10, -j 8, beside another layout run).
 
