@@ -27,7 +27,7 @@ P12a   afg_port    (11)         ECO, stopped    -8.4        --        +3.1      
 S8     afg_port    237bd9b      GDS, S8 (PASS)  +7.3        0         +4.3      0         0 (1)  28,837 / 56.6% (14)
 P13    afg_port    478b3b6      GDS, S9 (PASS)  +5.6        0         +5.0      0         0 (1)  -- (14)
 P14    afg_port    c077c41      GDS, S10 PASS   +5.6        0         +5.0      0         0 (1)  28,934 / 56.7% (17)
-P15    afg_port    e6ef192      under way       --          --        --        --        --     -- (18)
+P15    afg_port    e6ef192      GDS, S11 PASS   +5.6        0         +5.0      0         0 (1)  28,934 / 56.7% (18)
 T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
                    commit
 T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
@@ -121,7 +121,12 @@ T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        
      (``top_closure.rst``, "Early clock-to-output arcs"): ``make -j2 signoff`` from an empty build folder in a
      worktree of that commit. T18's first ECO, resumed in the next session, stopped on DRT-1231 after 70 minutes
      of rerouting and started its second attempt; T18 was then given up, since its views are not the ones
-     released.
+     released. P15's databases equal P14's to the byte from synthesis to ``final.odb`` (its ECO also stopped once
+     on DRT-1231 and routed clean on the second attempt), its views equal those measured on T17 in "Early
+     clock-to-output arcs", and its sign-off S11 (``make signoff``, ``--record``) gave SIGNOFF PASS with 28 checks
+     and S10's figures, so ``runs/signoff.csv`` did not change. T19, the top, was in its clock stage at the stop
+     of this session (placement: setup -124.1 ps, TNS -4.13 ns, against T18's -70.2 ps and -1.30 ns; the
+     placements part at the timing-driven resizer pass, iteration 264).
 
 (19) T17's placed database with the slices moved over their partitions by script (branch ``slices``, not merged;
      ``top_closure.rst``, "Slices over their partitions by script"). Against T17's own placement, -71.5 ps and
