@@ -101,7 +101,7 @@ and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs
 | views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, in `make checks` from c077c41) | T17's top with P13's partition and the views of e6ef192 (script run by hand, hierarchical side against earlier flat tables) | pass: every class within 1.2 ps (with c077c41's views: hold out of the partitions up to 9.1 ps worse with the views); not yet run by `make checks` on a build with these views |
 | levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass (T17, 267,843 cells) |
 | IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` over one extent a level | sign-off outputs | pass (S10, T17) |
-| shift views | the partition's shift views against its func views at SS, TT and FF, within 0.01 ps | partition views | pass (P12 views, run with T13, largest difference 0.00064 ps) |
+| shift views | the partition's shift views against its func views at SS, TT and FF, within 0.01 ps | partition views | pass (P13's views with the early arcs, 6480af9, run by hand: 326 arcs a corner, largest difference 0.001 ps; P12 views with T13: 0.00064 ps) |
 | floorplan | the partition's macro, pin and halo rules | partition `place.odb` | pass (in CI) |
 | floorplan, top | pin order and sides, partition row and spacing, bump lattice by rail, routing layers, M6 straps joined to M7 | top `final.odb`; in CI the grid on the placed partition's views | pass (T17 final; CI on ce4cec9) |
 
@@ -158,8 +158,9 @@ Closed:
 - The top's floorplan check, the partition's shift views against its func views (`make check-shift-views`), the
   hold buffers by class (`make report-hold-classes`, 2,326 in T13 against 2,898 in T10), the layout picture (T17), and
   the UPF and own checks listed above. The hand-off views and their read-backs were last built on T17's databases, with
-  the recipes of `make views` and `make check-views` run by hand: every view written, every read-back passing
-  (the Liberty models within 43.5 ps of flat timing against the 80 ps allowed), each damaged copy failing.
+  the recipes of `make views` and `make check-views` run by hand at a265f9a (branch `views`, merged 3dd1714): every
+  view written, every read-back passing (the Liberty models within 43.5 ps of flat timing against the 80 ps
+  allowed), each damaged copy failing (`runs/top_closure.rst`, "Hand-off views on T17").
 
 - The views against flat timing, on T17's top with P13's partition: the views' input checks are tables over the
   data pin's slew, their input loads have least and most values, they take the clock pin's slew that the top
@@ -177,8 +178,8 @@ Open (each item with its figure in `signoff/pending`):
   the figures of S10), and the top (T19) was placed and clocked (+3.7 ps setup, +14.8 ps hold after the clock
   stage's repair) and stopped in its global route stage with the session. The build before it, at c077c41 (P14 and T18), passed the partition's
   sign-off (S10, the row in `runs/signoff.csv`) and was given up in the top's first ECO, since its views are not
-  the ones released. `make -j2 signoff` run again in a worktree of e6ef192 with the same build folder goes on
-  from the last finished stage. The last signed-off databases are S10 (partition) and T17 (top, built on S8,
+  the ones released. `make -j2 signoff` run again in a worktree of main with the same build folder goes on
+  from the last finished stage, since the commits after e6ef192 change no stage input. The last signed-off databases are S10 (partition) and T17 (top, built on S8,
   with its ECO and final stages run by hand with the Makefile's recipes). `make views` and `make check-views`
   have not run on the release build (their recipes ran by hand on T17).
 - Hierarchical against flat timing (`make check-hier-flat`) has not run on a build with the early arcs; on T17's
