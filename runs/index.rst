@@ -62,7 +62,7 @@ T15    afg_top     68a2ef6      ECO, stopped    -94.4       --        -6.6      
 T16    afg_top     e0e8045      GDS             +9.4        --        -6.2      0         0      -- (2)(15)
 T17    afg_top     a55117c      GDS, sign-off   +10.2       0         +15.0     0         0      37,147 / 77.6% (2)(16)
 T18    afg_top     c077c41      ECO, stopped    -5.9        --        -6.7      0         0      -- (17)(18)
-T19    afg_top     e6ef192      global route,   +3.7 (CTS)  0         +14.8     0         --     -- (18)
+T19    afg_top     e6ef192      global route,   -0.0        --        +11.8     0         --     -- (18)
                                 stopped
 T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        --        --     32,358 (19)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
@@ -125,9 +125,9 @@ T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        
      released. P15's databases equal P14's to the byte from synthesis to ``final.odb`` (its ECO also stopped once
      on DRT-1231 and routed clean on the second attempt), its views equal those measured on T17 in "Early
      clock-to-output arcs", and its sign-off S11 (``make signoff``, ``--record``) gave SIGNOFF PASS with 28 checks
-     and S10's figures, so ``runs/signoff.csv`` did not change. T19, the top, was in the repair of its global
-     route stage at the stop of this session (placement -124.1 ps against T18's -70.2 ps; clock stage +3.7 ps
-     setup, +14.8 ps hold; ``top_closure.rst``, "The release build at e6ef192").
+     and S10's figures, so ``runs/signoff.csv`` did not change. T19, the top, was stopped by hand after its global
+     route (placement -124.1 ps against T18's -70.2 ps; clock stage +3.7 ps setup, +14.8 ps hold; global route
+     after repair -0.01 ps and +11.8 ps, no overflow; ``top_closure.rst``, "The release build at e6ef192").
 
 (19) T17's placed database with the slices moved over their partitions by script (branch ``slices``, not merged;
      ``top_closure.rst``, "Slices over their partitions by script"). Against T17's own placement, -71.5 ps and

@@ -175,8 +175,8 @@ Closed:
 Open (each item with its figure in `signoff/pending`):
 - Release 1.0 is not made. Its build, one `make -j2 signoff` from an empty build folder at e6ef192 (P15 and
   T19), was under way at this commit: the partition came out as P14 to the byte and passed its sign-off (S11,
-  the figures of S10), and the top (T19) was placed and clocked (+3.7 ps setup, +14.8 ps hold after the clock
-  stage's repair) and stopped in its global route stage with the session. The build before it, at c077c41 (P14 and T18), passed the partition's
+  the figures of S10), and the top (T19) was routed globally (-0.01 ps setup at SS, +11.8 ps hold at FF after
+  repair, no overflow) and stopped by hand before its detailed route at the end of the session. The build before it, at c077c41 (P14 and T18), passed the partition's
   sign-off (S10, the row in `runs/signoff.csv`) and was given up in the top's first ECO, since its views are not
   the ones released. `make -j2 signoff` run again in a worktree of main with the same build folder goes on
   from the last finished stage, since the commits after e6ef192 change no stage input. The last signed-off databases are S10 (partition) and T17 (top, built on S8,
