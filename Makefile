@@ -212,11 +212,23 @@ ci-flow: port-place
 # Sign-off of both levels from the built layouts, each level's row written to runs/signoff.csv (--record), then
 # the own checks. The partition's run stays in build/signoff/afg_port, where the top's check of its levels reads
 # it; with make -j2 it goes on beside the top's backend (6 and 8 threads), and the top's run has the machine.
+# The partition's run is redone only when the content of what it reads changes (the files that its report lists as
+# inputs, its configuration, the pending rows of sign-off's own items and the command's version), or when its last
+# run did not pass; the top's run always. A run that does not pass leaves no report.json, so the next make runs it
+# again.
 .PHONY: signoff signoff-port signoff-top
 signoff: signoff-top
 	$(MAKE) -k checks
-signoff-port: port-backend
-	signoff run signoff/afg_port.toml -j 6 --record
+PORT_SIGNOFF_IN := signoff/afg_port.toml signoff/afg_port.limits.toml \
+	$(RTL) $(wildcard tb/*.sv tb/macros/*.v) tests/afg_port_tb.sv designs/afg_port.json \
+	constraints/afg_port.func.sdc constraints/afg_port.shift.sdc \
+	build/afg_port/synth.v build/afg_port/final.odb build/afg_port/afg_port.gds
+build/afg_port/stamps/signoff: $(PORT_SIGNOFF_IN) FORCE
+	$(call stamp,$(shell { signoff --version; grep -E '^[^ ]*:' signoff/pending | sort; } 2>&1 | sha256sum))
+build/signoff/afg_port/report.json: build/afg_port/stamps/signoff
+	signoff run signoff/afg_port.toml -j 6 --record 2>&1 | tee build/afg_port/signoff.log || { rm -f $@; exit 1; }
+	grep -q '^SIGNOFF PASS afg_port' build/afg_port/signoff.log || { rm -f $@; exit 1; }
+signoff-port: port-backend build/signoff/afg_port/report.json
 signoff-top: signoff-port top-backend
 	signoff run signoff/afg_top.toml -j 12 --record
 
