@@ -122,8 +122,60 @@ puts "eco: $split clock buffers for clock-pin slew"
 # Each isolation flop more than 10 ps before the mean clock arrival of the core registers at the slow corner
 # (the arrival that sign-off compares, read with its own procedure from the constraints) takes delay buffers at
 # its clock pin, one at a time, until it stands within 10 ps. Each buffer delays the flop's launch into its
-# clamps, whose paths had 55 ps or more at SS in T13, and the repair below times that. A flop after the mean
-# stays as it is: the tree has no earlier net near it.
+# clamps, whose paths had 55 ps or more at SS in T13, and the repair below times that.
+# A flop more than 10 ps after the mean moves to the clock net of the nearest register within 20 um that is
+# clocked within 10 ps of the mean. The placer puts an isolation flop by its loads, up to 140 um from its own
+# partition's branch, and the clock stage's long-wire buffers then reach it late: in T19 copy 5's flop stood over
+# partition 4, behind two such buffers, at +45.5 ps on the routed database (T17 +35.7 ps at sign-off, against
+# 40). The new pin stands beside a load of its new net, so the repair times it within a few picoseconds. A
+# buffer that then drives nothing is removed with its net.
+set eco_clock_neighbour_span 20.0
+proc eco_clock_on_time_neighbour {inst mean} {
+    global block eco_clock_neighbour_span
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance $eco_clock_neighbour_span
+    foreach other [$block getInsts] {
+        set clock_pin [$other findITerm CLK]
+        if {$clock_pin eq "NULL" || [[$other getMaster] isBlock] || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        if {[$other getName] eq [$inst getName] || [string match ICG* [[$other getMaster] getName]]} {
+            continue
+        }
+        lassign [$other getLocation] ox oy
+        set distance [ord::dbu_to_microns [expr {abs($ox - $x) + abs($oy - $y)}]]
+        if {$distance >= $best_distance} {
+            continue
+        }
+        set arrival [eco_clock_arrival [$clock_pin getName]]
+        if {$arrival eq "" || abs($arrival - $mean) > 10.0} {
+            continue
+        }
+        set best $clock_pin
+        set best_distance $distance
+    }
+    return [list $best $best_distance]
+}
+
+proc eco_clock_drop_idle_buffer {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return ""
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return ""
+    }
+    set name [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    return $name
+}
 sta::worst_slack_cmd max
 set sum 0.0
 set count 0
@@ -157,6 +209,29 @@ foreach inst [$block getInsts] {
     set offset [expr {[eco_clock_arrival $clock_name] - $mean}]
     set start $offset
     lassign [$inst getLocation] x y
+    if {$offset > 10.0} {
+        lassign [eco_clock_on_time_neighbour $inst $mean] target distance
+        if {$target eq ""} {
+            puts [format "eco: copy %d's isolation flop %+.1f ps from the mean, no register on time within %.0f um" \
+                $copy $offset $eco_clock_neighbour_span]
+        } else {
+            set clock_iterm [$inst findITerm CLK]
+            set old_net [$clock_iterm getNet]
+            set old_name [$old_net getName]
+            $clock_iterm disconnect
+            $clock_iterm connect [$target getNet]
+            set dropped [eco_clock_drop_idle_buffer $old_net]
+            sta::worst_slack_cmd max
+            set offset [expr {[eco_clock_arrival $clock_name] - $mean}]
+            set note [format "moved from %s to %s, the clock net of %s %.1f um away" \
+                $old_name [[$target getNet] getName] [[$target getInst] getName] $distance]
+            if {$dropped ne ""} {
+                append note ", buffer $dropped removed"
+            }
+            puts [format "eco: copy %d's isolation flop %+.1f ps from the mean, %s, now %+.1f ps" \
+                $copy $start $note $offset]
+        }
+    }
     set added 0
     while {$offset < -10.0 && $added < 4} {
         set name clk_eco_copy${copy}_$added
