@@ -62,8 +62,8 @@ T15    afg_top     68a2ef6      ECO, stopped    -94.4       --        -6.6      
 T16    afg_top     e0e8045      GDS             +9.4        --        -6.2      0         0      -- (2)(15)
 T17    afg_top     a55117c      GDS, sign-off   +10.2       0         +15.0     0         0      37,147 / 77.6% (2)(16)
 T18    afg_top     c077c41      ECO, stopped    -5.9        --        -6.7      0         0      -- (17)(18)
-T19    afg_top     e6ef192      global route,   -0.0        --        +11.8     0         --     -- (18)
-                                stopped
+T19    afg_top     e6ef192,     first ECO,      -32.4       --        -8.4      0         0      -- (18)(20)
+                   3872dad      under way
 T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        --        --     32,358 (19)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
@@ -132,6 +132,14 @@ T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        
 (19) T17's placed database with the slices moved over their partitions by script (branch ``slices``, not merged;
      ``top_closure.rst``, "Slices over their partitions by script"). Against T17's own placement, -71.5 ps and
      -0.31 ns; judged at placement only.
+
+(20) The release build resumed at a10d81c and, from the first ECO on, at 3872dad (``top_closure.rst``, "The
+     release build resumed"). T19's timing is the flow's extraction of its detailed route, before the ECOs: no
+     DRC violation from the router. The first ECO read copy 5's isolation flop at +44.1 ps from the mean clock
+     arrival, over sign-off's 40 ps, and was stopped by hand in its reroute; 3872dad moves such a flop to an
+     on-time neighbour's clock net, and the ECO began again from the detailed route's database. The partition's
+     sign-off ran twice more in that build (SIGNOFF PASS, S10's figures), and its release run
+     (``signoff run signoff/afg_port.toml --release -j 4``) gave SIGNOFF PASS with 29 checks.
 
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan

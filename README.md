@@ -17,8 +17,9 @@ electrical, drc, LVS, routing and IR drop on the grid by region, VDD_SW 1.32%, V
 clean checkout, and release 1.0 is not made. Since T17 the partition builds its clock tree from a buffer at its clock pin (P13,
 merged at 165a59b) and its timing views are written to time as flat timing does (c077c41), with an early twin of
 each clock-to-output arc (e6ef192): on T17's top with P13's partition, the views and flat timing agree within 1.2 ps
-on every path class. The release build, one `make -j2 signoff` from an empty build folder at e6ef192, was under way
-at this commit and has not reached sign-off (see "Closed and open"). Flat timing passes on T17. The records
+on every path class. The release build, one `make -j2 signoff` from an empty build folder at e6ef192 (resumed at
+3872dad from the top's first ECO), was under way at this commit: its partition passed sign-off and the release
+run (`signoff run --release`), and its top has not reached sign-off (see "Closed and open"). Flat timing passes on T17. The records
 of the closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_backend.rst`.
 
 ## Targets and results
@@ -67,7 +68,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: bench, coverage and mutants at both levels, the partition through global placement, the early sign-off checks of both levels, and the floorplan checks of both levels (`.ci/run` calls it) |
 | `make port-backend` | the partition from synthesis through scan, clock tree, routing, ECO and GDS, and its views for the top |
 | `make top-backend` | the top from synthesis to GDS on the partition's views, and the bump feed points for sign-off |
-| `make -j2 signoff` | both levels to GDS, `signoff run --record` on `afg_port` (beside the top's backend) and then on `afg_top`, and the own checks (`make -k checks`) |
+| `make -j2 signoff` | both levels to GDS, `signoff run --record` on `afg_port` (beside the top's backend; redone only when what it reads changes or its last run did not pass) and then on `afg_top`, and the own checks (`make -k checks`) |
 | `make checks` | the own checks below, each on its input and on its bad case |
 | `make views` | the hand-off views from the final databases into `build/views`; `make check-views` reads the GDS, LEF, pin order and Liberty models back and fails on a damaged copy of each (the netlists, SPEF, SDC, UPF and IR maps are copied, not read back) |
 | `make picture` | the layout picture above, from the final databases |
@@ -173,15 +174,20 @@ Closed:
   the arcs alike (worst hold at FF +15.0 ps inside the top, against +11.6 ps out of a partition before).
 
 Open (each item with its figure in `signoff/pending`):
-- Release 1.0 is not made. Its build, one `make -j2 signoff` from an empty build folder at e6ef192 (P15 and
-  T19), was under way at this commit: the partition came out as P14 to the byte and passed its sign-off (S11,
-  the figures of S10), and the top (T19) was routed globally (-0.01 ps setup at SS, +11.8 ps hold at FF after
-  repair, no overflow) and stopped by hand before its detailed route at the end of the session. The build before it, at c077c41 (P14 and T18), passed the partition's
-  sign-off (S10, the row in `runs/signoff.csv`) and was given up in the top's first ECO, since its views are not
-  the ones released. `make -j2 signoff` run again in a worktree of main with the same build folder goes on
-  from the last finished stage, since the commits after e6ef192 change no stage input. The last signed-off databases are S10 (partition) and T17 (top, built on S8,
-  with its ECO and final stages run by hand with the Makefile's recipes). `make views` and `make check-views`
-  have not run on the release build (their recipes ran by hand on T17).
+- Release 1.0 is not made. Its build, one `make -j2 signoff` from an empty build folder at e6ef192 (P15 and T19),
+  was under way at this commit. The partition came out as P14 to the byte and passed its sign-off three times with
+  S10's figures (S11 and twice more on resuming), and its release run, `signoff run signoff/afg_port.toml --release
+  -j 4`, gave SIGNOFF PASS with 29 checks (the record compared). The top (T19) was routed with no violation (the
+  flow's extraction: setup -32.4 ps at SS, hold -8.4 ps at FF before the ECOs). Its first ECO read copy 5's
+  isolation flop at +44.1 ps from the mean clock arrival, over sign-off's 40 ps port skew, since the ECO's trims
+  could only delay a flop; it was stopped in its reroute, the trims now move such a flop to the clock net of an
+  on-time neighbour (3872dad; tried on T19's routed database: +11.0 ps), and the ECO began again at 3872dad. The
+  ECO's reroute stops once on DRT-1231 on a pin that it did not touch (`u_sig_fifo.storage[542]_reg/SE`, in both ECO
+  runs) and then routes again after freeing that cell's nets. `make -j2 signoff` in the worktree of main with the
+  same build folder goes on from the last finished stage; since c2c449f the partition's sign-off is not run again
+  while what it reads is unchanged. The last signed-off databases are S10 (partition) and T17 (top, built on S8,
+  with its ECO and final stages run by hand with the Makefile's recipes). `make views`, `make check-views` and the
+  top's release run have not run on the release build (the views' recipes ran by hand on T17).
 - Hierarchical against flat timing (`make check-hier-flat`) has not run on a build with the early arcs; on T17's
   top with P13's partition and those views, every class agrees within 1.2 ps. Flat timing, which passes on T17,
   stands guard.
