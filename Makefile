@@ -172,10 +172,12 @@ TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_SETUP_BUFFERS=1 E
 $(eval $(call eco_stage,top,afg_top,$(TOP_BACKEND) flow/afg_top/eco_clock.tcl,$(TOP_ECO_SETTINGS),route,eco))
 # The first ECO's repair times the trimmed clock nets without parasitics, since they are routed only after
 # it: in T16 that left -6.2 ps of hold at FF on copy 0's trimmed isolation flop. A second ECO repairs on the
-# first one's rerouted and extracted database, without trims. Its hold margin allows for the reroute of its own
-# buffers, which it times on estimates, as in the first.
-TOP_ECO2_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15
-$(eval $(call eco_stage,top,afg_top,$(TOP_BACKEND),$(TOP_ECO2_SETTINGS),eco,eco2))
+# first one's rerouted and extracted database, and adds no trim. Its hold margin allows for the reroute of its own
+# buffers, which it times on estimates, as in the first. The first ECO's delay buffers at the isolation flops read
+# later once routed (copy 7 of T19: +10.2 ps trimmed, +36.8 ps extracted, against sign-off's 40 ps), so the second
+# takes them off a flop that stands more than 10 ps after the mean (flow/afg_top/eco_clock_late.tcl).
+TOP_ECO2_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_CLOCK=flow/afg_top/eco_clock_late.tcl
+$(eval $(call eco_stage,top,afg_top,$(TOP_BACKEND) flow/afg_top/eco_clock_late.tcl,$(TOP_ECO2_SETTINGS),eco,eco2))
 $(eval $(call openroad_stage,top,afg_top,final,build/afg_top/eco2.odb,flow/lib/final.tcl,$(TOP_BACKEND),4))
 build/afg_top/final.def build/afg_top/final.v build/afg_top/final.spef: build/afg_top/final.odb
 
