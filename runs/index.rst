@@ -62,8 +62,8 @@ T15    afg_top     68a2ef6      ECO, stopped    -94.4       --        -6.6      
 T16    afg_top     e0e8045      GDS             +9.4        --        -6.2      0         0      -- (2)(15)
 T17    afg_top     a55117c      GDS, sign-off   +10.2       0         +15.0     0         0      37,147 / 77.6% (2)(16)
 T18    afg_top     c077c41      ECO, stopped    -5.9        --        -6.7      0         0      -- (17)(18)
-T19    afg_top     e6ef192,     first ECO,      -32.4       --        -8.4      0         0      -- (18)(20)
-                   3872dad      under way
+T19    afg_top     e6ef192,     second ECO,     -32.4       --        -8.4      0         0      -- (18)(20)
+                   2efbe96      under way
 T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        --        --     32,358 (19)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
@@ -137,7 +137,9 @@ T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        
      release build resumed"). T19's timing is the flow's extraction of its detailed route, before the ECOs: no
      DRC violation from the router. The first ECO read copy 5's isolation flop at +44.1 ps from the mean clock
      arrival, over sign-off's 40 ps, and was stopped by hand in its reroute; 3872dad moves such a flop to an
-     on-time neighbour's clock net, and the ECO began again from the detailed route's database. The partition's
+     on-time neighbour's clock net, and the ECO began again from the detailed route's database; 2efbe96 takes
+     the first ECO's delay buffers off a flop that reads late on extracted wires, in the second ECO, which began
+     again at 04:20. The partition's
      sign-off ran twice more in that build (SIGNOFF PASS, S10's figures), and its release run
      (``signoff run signoff/afg_port.toml --release -j 4``) gave SIGNOFF PASS with 29 checks.
 

@@ -181,13 +181,16 @@ Open (each item with its figure in `signoff/pending`):
   flow's extraction: setup -32.4 ps at SS, hold -8.4 ps at FF before the ECOs). Its first ECO read copy 5's
   isolation flop at +44.1 ps from the mean clock arrival, over sign-off's 40 ps port skew, since the ECO's trims
   could only delay a flop; it was stopped in its reroute, the trims now move such a flop to the clock net of an
-  on-time neighbour (3872dad; tried on T19's routed database: +11.0 ps), and the ECO began again at 3872dad. The
-  ECO's reroute stops once on DRT-1231 on a pin that it did not touch (`u_sig_fifo.storage[542]_reg/SE`, in both ECO
-  runs) and then routes again after freeing that cell's nets. `make -j2 signoff` in the worktree of main with the
-  same build folder goes on from the last finished stage; since c2c449f the partition's sign-off is not run again
-  while what it reads is unchanged. The last signed-off databases are S10 (partition) and T17 (top, built on S8,
-  with its ECO and final stages run by hand with the Makefile's recipes). `make views`, `make check-views` and the
-  top's release run have not run on the release build (the views' recipes ran by hand on T17).
+  on-time neighbour (3872dad; tried on T19's routed database: +11.0 ps), and the ECO began again at 3872dad. Routed
+  and extracted, the flops that the trims delayed read 14 to 27 ps later than trimmed (copy 7 +36.8 ps); the second
+  ECO now takes those delay buffers off a late flop (2efbe96; tried on T19's ECO database: every copy within -9.3
+  and +19.4 ps) and was under way at this commit. The ECO's reroute stops once on DRT-1231 on a pin that it did not
+  touch (`u_sig_fifo.storage[542]_reg/SE`, in both ECO runs) and then routes again after freeing that cell's nets.
+  `make -j2 signoff` in the worktree of main with the same build folder goes on from the last finished stage; since
+  c2c449f the partition's sign-off is not run again while what it reads is unchanged. The last signed-off databases
+  are S10 (partition) and T17 (top, built on S8, with its ECO and final stages run by hand with the Makefile's
+  recipes). `make views`, `make check-views` and the top's release run have not run on the release build (the views'
+  recipes ran by hand on T17).
 - Hierarchical against flat timing (`make check-hier-flat`) has not run on a build with the early arcs; on T17's
   top with P13's partition and those views, every class agrees within 1.2 ps. Flat timing, which passes on T17,
   stands guard.
