@@ -185,8 +185,9 @@ Open (each item with its figure in `signoff/pending`):
   and extracted, the flops that the trims delayed read 14 to 27 ps later than trimmed (copy 7 +36.8 ps); the second
   ECO now takes those delay buffers off a late flop (2efbe96; tried on T19's ECO database: every copy within -9.3
   and +19.4 ps) and routed clean: the flow's extraction after it read setup +10.2 ps at SS and hold +15.0 ps at FF,
-  and the isolation flops within -8.2 and +19.3 ps of the mean (a probe session, not sign-off); the final stage was
-  under way at this commit. The ECO's reroute stops once on DRT-1231 on a pin that it did not touch
+  and the isolation flops within -8.2 and +19.3 ps of the mean (a probe session, not sign-off); final and GDS were
+  written at 05:58 and 05:59, and the top's sign-off, started by make, was stopped by hand at the end of the session
+  without figures. The ECO's reroute stops once on DRT-1231 on a pin that it did not touch
   (`u_sig_fifo.storage[542]_reg/SE`, in both ECO runs) and then routes again after freeing that cell's nets. `make
   -j2 signoff` in the worktree of main with the same build folder goes on from the last finished stage; since
   c2c449f the partition's sign-off is not run again while what it reads is unchanged. The last signed-off databases
