@@ -100,12 +100,15 @@ module afg_tb;
   // run selection
   string test_name = "workload";
   int unsigned seed = 1;
+  // where a test places its memory test against an epoch end, or -1 for the test's own choice
+  int test_offset = -1;
   bit verbose = 1'b0;
   int unsigned random_state = 32'h1234_5678;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("offset=%d", test_offset));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("period_ns=%f", period_ns));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ 32'h1;
@@ -133,8 +136,9 @@ module afg_tb;
     return random_next() % bound;
   endfunction
 
-  // failure and watchdog
+  // failure and watchdog, counted from the start of the test
   int cyc = 0;
+  int test_start = 0;
   int watchdog_cycles = 400000;
   bit finished = 1'b0;
   // outputs are judged only once the first reset has acted
@@ -408,7 +412,7 @@ module afg_tb;
     bit send;
     entry_t e;
     cyc <= cyc + 1;
-    if (cyc > watchdog_cycles)
+    if (cyc - test_start > watchdog_cycles)
       fail("watchdog");
     hold = (pwr_req && !pwr_ack && since_up > 200) || (pwr_ack && ack_age < 3) ||
            (since_bist >= 150 && since_bist < 1000);
@@ -523,6 +527,8 @@ module afg_tb;
   int status_time [int];
   int last_status = -1;
   bit check_status_gap = 1'b0;
+  // epochs whose macros a memory test cleared: slots first reported from this cycle on are not compared
+  int clear_at [int];
 
   function automatic void mark_cut();
     for (int e = 0; e < n_pred; e++)
@@ -583,7 +589,7 @@ module afg_tb;
     while (pwr_ack) begin
       @(posedge core_clk);
       if (cyc > limit)
-        fail("pwr_ack does not fall");
+        fail($sformatf("pwr_ack does not fall within %0d cycles of pwr_req", timeout));
     end
     if (verbose)
       $display("pwr_ack fell %0d cycles after pwr_req", cyc - start);
@@ -901,6 +907,15 @@ module afg_tb;
       return;
     end
 
+    // A memory test cleared this slot, so its record is not compared. Descriptors counted before the end are dropped
+    // here, which holds only because such tests send none from shortly before the end up to the status record.
+    if (clear_at.exists(e) && trigger >= clear_at[e]) begin
+      for (int p = 0; p < n_ports; p++)
+        while (pend[p][s].size() > 0 && int'(pend[p][s][0].t) < ends[e])
+          void'(pend[p][s].pop_front());
+      return;
+    end
+
     // bounds of each port's share of the epoch
     low = ends[e] - END_MARGIN;
     high = trigger;
@@ -1163,6 +1178,7 @@ module afg_tb;
     cut_at.delete();
     cut_happened.delete();
     split_at.delete();
+    clear_at.delete();
     status_seen.delete();
     status_time.delete();
     last_status = -1;
@@ -2134,22 +2150,198 @@ module afg_tb;
     expect_consumed();
   endtask
 
+  // The March test of every macro takes about 3,100 cycles.
+  localparam int MBIST_BOUND = 6000;
+  // With the merge idle, pwr_ack falls within this many cycles of pwr_req: the synchronizer, then 16 cycles of
+  // isolation, partition reset and clock stop.
+  localparam int POWER_DOWN_BOUND = 64;
+
+  // Memory test with pwr_ack high and no descriptors arriving. mbist_start falls at the cycle fall_at, which must
+  // come after mbist_done, or 10 cycles after mbist_done if fall_at is negative. Descriptors counted before the
+  // test are either in a record already read or cleared.
+  task automatic memory_test(input int fall_at = -1);
+    int limit;
+    int fall;
+    for (int p = 0; p < n_ports; p++)
+      if (tx_queue[p].size() > 0)
+        fail("memory test planned with descriptors queued");
+    if (gen_on || !pwr_ack)
+      fail("memory test planned with descriptors arriving or pwr_ack low");
+    if (mbist_done || mbist_fail)
+      fail("mbist_done or mbist_fail high before the test");
+    mbist_start = 1'b1;
+    generation++;
+    limit = cyc + MBIST_BOUND;
+    while (!mbist_done) begin
+      @(posedge core_clk);
+      if (cyc > limit)
+        fail($sformatf("mbist_done does not rise within %0d cycles", MBIST_BOUND));
+    end
+    if (mbist_fail)
+      fail("mbist_fail on good memories");
+    fall = fall_at < 0 ? cyc + 10 : fall_at;
+    if (cyc >= fall)
+      fail($sformatf("mbist_done rose at cycle %0d, after the planned fall of mbist_start at %0d", cyc, fall));
+    wait_until(fall);
+    if (!mbist_done || mbist_fail)
+      fail("mbist_done fell or mbist_fail rose while mbist_start is high");
+    mbist_start = 1'b0;
+    if (verbose)
+      $display("memory test from cycle %0d to %0d", limit - MBIST_BOUND, cyc);
+  endtask
+
+  // The test starts while the walk of epoch 1 runs. Epochs 1 and 2 must close with their status records, and
+  // epoch 3 and the first epoch after a power cycle are checked in full.
+  task automatic test_mbist_walk();
+    int start;
+    int after;
+    int epoch;
+    watchdog_cycles = 140000;
+    start_run(EPOCH_MIN);
+    set_limits(0, 1, 1, 0, 1);
+    cfg_flush();
+    power_up();
+
+    // epoch 0, and traffic for epoch 1
+    light_traffic(2, 0);
+    traffic_drain();
+    wait_status(0, 40000);
+    light_traffic(2, 1);
+    traffic_drain();
+    if (cyc > next_end - 2 * END_MARGIN)
+      fail("mbist_walk: traffic did not fit epoch 1");
+
+    // light traffic early in the walk, then quiet before the test
+    wait_until(next_end + 200);
+    light_traffic(1, 2);
+    traffic_drain();
+    start = ends[1] + (test_offset >= 0 ? test_offset : 3000);
+    if (cyc > start - 1000)
+      fail("mbist_walk: traffic did not end 1,000 cycles before the test");
+    wait_until(start);
+    if (last_rx_e != 1 || last_status >= 1)
+      fail("mbist_walk: the walk of epoch 1 is not running at the test");
+    clear_at[1] = cyc;
+    clear_at[2] = 0;
+    memory_test();
+    $display("mbist_walk: memory test from %0d to %0d cycles after the end of epoch 1, last record of slot %0d",
+             start - ends[1], cyc - ends[1], last_rx_s);
+
+    // traffic again once the partitions count, quiet again before the end of epoch 2
+    after = cyc + 1000;
+    wait_until(after);
+    if (after + 1000 < ends[1] + EPOCH_MIN - 2 * END_MARGIN) begin
+      light_traffic(1, 3);
+      traffic_drain();
+      if (cyc > ends[1] + EPOCH_MIN - 2 * END_MARGIN)
+        fail("mbist_walk: traffic after the test did not fit epoch 2");
+    end
+    wait_status(1, 2 * EPOCH_MIN);
+    wait_status(2, 40000);
+    $display("mbist_walk: status records of epochs 1 and 2 at %0d and %0d cycles after their ends",
+             status_time[1] - ends[1], status_time[2] - ends[2]);
+
+    // epoch 3 in full
+    light_traffic(2, 4);
+    traffic_drain();
+    if (cyc > ends[2] + EPOCH_MIN - 2 * END_MARGIN)
+      fail("mbist_walk: traffic did not fit epoch 3");
+    wait_status(3, 40000);
+
+    // power cycle, then one epoch in full
+    power_down(POWER_DOWN_BOUND);
+    power_up();
+    epoch = n_pred;
+    light_traffic(2, 5);
+    traffic_drain();
+    if (cyc > ack_rise + EPOCH_MIN - 2 * END_MARGIN)
+      fail("mbist_walk: traffic did not fit the epoch after the power cycle");
+    wait_status(epoch, 40000);
+    expect_consumed();
+  endtask
+
+  // The test ends just before an epoch end, with the walk idle and no descriptors since the last status record.
+  // Epoch 1 has no descriptors, so that its merge reports nothing and leaves room for the test before the end of
+  // epoch 2. Epoch 2 then has no records but its status record, and epoch 3 and the first epoch after a power
+  // cycle are checked in full.
+  task automatic test_mbist_edge();
+    int lead;
+    int boundary;
+    int start;
+    int epoch;
+    watchdog_cycles = 130000;
+    lead = test_offset >= 0 ? test_offset : 8;
+    start_run(EPOCH_MIN);
+    set_limits(0, 1, 1, 0, 1);
+    cfg_flush();
+    power_up();
+
+    light_traffic(2, 0);
+    traffic_drain();
+    wait_status(0, 40000);
+    wait_status(1, 40000);
+
+    // mbist_start falls lead cycles before the end of epoch 2
+    boundary = next_end;
+    repeat (16) @(posedge core_clk);
+    start = cyc;
+    memory_test(boundary - lead);
+    $display("mbist_edge: memory test from %0d cycles after the status record of epoch 1 to %0d cycles before %s",
+             start - status_time[1], lead, "the end of epoch 2");
+    wait_status(2, 2 * EPOCH_MIN);
+
+    // epoch 3 in full
+    light_traffic(2, 1);
+    traffic_drain();
+    if (cyc > ends[2] + EPOCH_MIN - 2 * END_MARGIN)
+      fail("mbist_edge: traffic did not fit epoch 3");
+    wait_status(3, 40000);
+
+    // power cycle, then one epoch in full
+    power_down(POWER_DOWN_BOUND);
+    power_up();
+    epoch = n_pred;
+    light_traffic(2, 2);
+    traffic_drain();
+    if (cyc > ack_rise + EPOCH_MIN - 2 * END_MARGIN)
+      fail("mbist_edge: traffic did not fit the epoch after the power cycle");
+    wait_status(epoch, 40000);
+    expect_consumed();
+  endtask
+
+  // A comma-separated list runs its tests in turn, each from its own reset.
   initial begin
+    string tests [$];
+    int from;
     #1.0;
-    case (test_name)
-      "workload": test_workload();
-      "flood": test_flood();
-      "maxlen": test_maxlen();
-      "backpressure": test_backpressure();
-      "merge": test_merge();
-      "config": test_config();
-      "power": test_power();
-      "reset": test_reset();
-      "reset_cdc": test_reset_cdc();
-      "mbist": test_mbist();
-      "topk": test_topk();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (tests[t]) begin
+      test_name = tests[t];
+      test_start = cyc;
+      case (test_name)
+        "workload": test_workload();
+        "flood": test_flood();
+        "maxlen": test_maxlen();
+        "backpressure": test_backpressure();
+        "merge": test_merge();
+        "config": test_config();
+        "power": test_power();
+        "reset": test_reset();
+        "reset_cdc": test_reset_cdc();
+        "mbist": test_mbist();
+        "mbist_walk": test_mbist_walk();
+        "mbist_edge": test_mbist_edge();
+        "topk": test_topk();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      if (tests.size() > 1 && !finished)
+        $display("test %s passed at core cycle %0d", test_name, cyc);
+    end
     repeat (20) @(posedge host_clk);
     if (!finished) begin
       finished = 1'b1;
