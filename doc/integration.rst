@@ -146,7 +146,7 @@ step                                           ``core_clk`` cycles
 ``pwr_req`` synchronizer                       2
 up: ``port_rst`` with the clocks running       16, with the clamps opening after 12
 up: macro clearing after ``port_rst``          256 write cycles
-up: ``pwr_req`` to ``pwr_ack``                 about 290 after the synchronizer (estimate)
+up: ``pwr_req`` to ``pwr_ack``                 280 (simulation)
 down: merge idle to ``port_rst``               4, with the clamps closed
 down: ``port_rst`` to clock stop               8
 down: clock stop to ``pwr_ack`` low            4
@@ -154,8 +154,7 @@ down: ``pwr_req`` to ``pwr_ack``               at least 18
 =============================================  ==============================================================
 
 Descriptors that arrive while a partition is off, in reset or clearing its macros are not counted. One that arrives
-in the few cycles around the rise of ``pwr_ack`` may or may not be counted, and the testbench counts from the third
-cycle after it.
+in the 8 cycles before ``pwr_ack`` rises may or may not be counted, and every later one is counted.
 
 Test modes
 ----------
@@ -172,7 +171,11 @@ the chains invert.
 Memory BIST runs March C- on all 64 macros on the functional clocks, so its paths are timed in ``func``.
 ``mbist_start`` is held high with ``pwr_ack`` high and no descriptors arriving. ``mbist_done`` is the AND of the
 eight partitions' done flags, and ``mbist_fail``, valid with it, the OR of their fail flags. When ``mbist_start``
-falls the flags clear and the partitions clear their macros again (about 256 cycles) before they count descriptors.
+falls the flags clear within 5 cycles and the partitions clear their macros again. Descriptors that arrive in the
+first 256 cycles after ``mbist_start`` falls are not counted, and those from 262 cycles on are. A test may be run at
+any point of an epoch. It clears the counts of the slots that the export walk has not yet read, and the walk waits
+over it, so a test costs no epoch its signatures or its status record (interface document, section Memory BIST and
+test).
 
 Hand-off views
 --------------
@@ -233,7 +236,6 @@ These parts of the hand-off rest on estimates or on models instead of measuremen
   workload power of both levels (S8, T17) and every drop figure above rest on it.
 * The kit's fakeram macros have no layout, so their cells are empty in both GDS files. Memory BIST is simulated
   with the project's own behavioural models of the two macros.
-* The power-up time of about 290 cycles is a hand calculation.
 
 Open items
 ----------

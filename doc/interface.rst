@@ -34,18 +34,22 @@ reset asserted          effect
                         close. Both clock-crossing FIFOs are emptied at both ends, so configuration writes and
                         signatures in flight are lost. ``cfg_tready`` is low and ``sig_tvalid`` is low from the
                         first ``host_clk`` edge at which the host side sees the core reset until 4 ``host_clk``
-                        cycles after the core side has left reset.
+                        cycles after the core side has left reset, that is, 2 to 4 ``core_clk`` cycles plus 3 to
+                        5 ``host_clk`` cycles after ``core_rst_n`` rises.
 ``host_rst_n`` alone    The host receive and transmit logic and both FIFOs are emptied. A configuration packet
                         in progress is discarded without being counted as malformed, and a signature in progress
                         on ``sig_tdata`` is abandoned (``sig_tvalid`` falls). Configuration registers, counts in
                         the partitions and the merge state are kept, but signatures that the share test emits
-                        while the FIFO's host side is in reset are dropped and counted.
+                        while the FIFO's host side is in reset are dropped and counted. Records waiting in the
+                        signature FIFO are lost and are not counted as dropped.
 both                    As ``core_rst_n`` alone.
 ======================  ======================================================================================
 
 No port accepts a transfer while the logic behind it is in reset: ``cfg_tready`` and ``sig_tvalid`` are low while
 either domain's reset is in effect at that FIFO, and descriptors are not counted while a partition is in reset or is
 clearing its memories (``init_done`` low).
+
+``core_clk`` may stop only while ``pwr_req`` and ``pwr_ack`` are low.
 
 Descriptor ports
 ----------------
@@ -76,8 +80,8 @@ descriptor has no other effect.
 
 A descriptor is counted when its partition is powered, out of reset and has cleared its memories (``init_done``),
 and no memory BIST is running. Descriptors that arrive while the partition is off, in reset or clearing are not
-counted. Every partition has ``init_done`` before ``pwr_ack`` rises. A descriptor that arrives in the few cycles
-before ``pwr_ack`` rises may or may not be counted (the order is free), and one that arrives later is counted.
+counted. Every partition has ``init_done`` before ``pwr_ack`` rises. A descriptor that arrives in the 8 cycles
+before ``pwr_ack`` rises may or may not be counted, and every later one is counted.
 
 Field engines
 -------------
@@ -104,7 +108,7 @@ Fold: ``bin = v[4:0] ^ v[9:5] ^ v[14:10] ^ {4'b0, v[15]}``.
 Histogram. For each slot and field there are 32 bins of 16-bit counters. A counted descriptor adds 1 to its bin, and a
 counter at 65,535 stays there (saturates).
 
-Top-k table. For each slot and field there is a table of ``TOPK_DEPTH`` entries (8 in this design; the parameter
+Top-k table. For each slot and field there is a table of ``TOPK_DEPTH`` entries (7 in this design; the parameter
 allows 6 to 8), each a 16-bit value and a 16-bit count. An entry with count 0 is empty. An empty entry never matches a
 descriptor, is never merged and is never reported. A descriptor with value v and the bin count b of its bin after
 the increment updates the table as follows:
@@ -129,14 +133,17 @@ is held at zero and ``epoch_end`` low while ``pwr_ack`` is low, so after a power
 ``epoch_end`` comes ``EPOCH_LEN`` cycles after ``pwr_ack`` rises, and the merge and every partition take that same
 end as the first.
 
-On ``epoch_end`` each partition starts an export walk over slots 0 to 63 (or, if a walk is still running, starts the
-next walk as soon as that one ends; at most one end is remembered). For each slot the walk takes every engine's
-macros for a burst of four two-cycle macro slots, while arriving descriptors wait in the intake FIFO. In the burst
-it reads and clears the slot's histograms and top-k tables, and builds the slot's record: the packet total (the sum
-of the 32 length bins, up to 21 bits) and the four top-k tables. A descriptor accepted before the burst is in the
-record, and one accepted after it is in the next epoch. Every counted descriptor is in exactly one epoch's record,
-both in the total and in the tables. The next slot's burst starts once the top has taken the record and the intake
-FIFO has room for the descriptors that can arrive during a burst.
+On ``epoch_end`` each partition starts an export walk over slots 0 to 63. If a walk is still running, the next walk
+starts as soon as that one ends, and at most one end is remembered. A walk runs until the top has taken slot 63's
+record. For each slot the walk takes every engine's macros for a burst of four two-cycle macro slots, while arriving
+descriptors wait in the intake FIFO. In the burst it reads and clears the slot's histograms and top-k tables, and
+builds the slot's record: the packet total (the sum of the 32 length bins, up to 21 bits) and the four top-k tables.
+
+A descriptor that the engines take from the intake FIFO before the burst is in the record, and a later one is in the
+next epoch. The burst of slot 0 starts after ``epoch_end``, and the burst of slot s > 0 after the response to field 3
+of slot s - 1, each once the FIFO holds at most three descriptors. Up to five descriptors accepted just before a
+burst therefore still go to the next epoch. Every counted descriptor is in exactly one epoch's record, both in the
+total and in the tables.
 
 Slots that receive no descriptors are cleared and reported like any other: their record has total 0 and empty
 tables.
@@ -196,9 +203,10 @@ status record.
 Signature wait budget. When the signature FIFO towards ``host_clk`` is full, the share test waits, for at most 2,048
 cycles in total in each epoch. Once an epoch's budget is used up, each signature or status record that finds the
 FIFO full is dropped and counted. A host that holds ``sig_tready`` low delays the merge by at most 2,048 cycles an
-epoch. A record takes five core cycles to leave at the host side, and the FIFO holds eight. With ``sig_tready`` high,
-a field that reports more than about ten records therefore waits about four cycles for each further record, and
-such waits use up the budget after about 500 records in one epoch. A host that keeps ``sig_tready`` high loses no
+epoch. A record takes five core cycles to leave at the host side, and the FIFO holds eight records, one whose first
+beat waits on ``sig_tdata`` included. With ``sig_tready`` high, a field that reports more than about ten records
+therefore waits about four cycles for each further record, and such waits use up the budget after about 500 records
+in one epoch. A host that keeps ``sig_tready`` high loses no
 record unless the limits let one epoch report more than that (a limit of 1/256 on every slot of one field can).
 
 The merge takes one cycle for each record it reports, beyond the walk. An epoch with many records can therefore
@@ -233,10 +241,11 @@ A packet of more than one beat (the first beat has ``cfg_tlast`` = 0), a beat wi
 an unknown opcode is malformed. A malformed packet, all of its beats up to and including the one with
 ``cfg_tlast``, is discarded and counted. Unused index and value bits are ignored.
 
-Writes take effect in the core domain in the order they were sent, a few cycles after the beat is accepted. A write to
-a profile or slot map entry while the merge is testing a slot takes effect from the next slot that the merge starts;
-which slot that is depends on the crossing's latency, so the order between a write and a slot in progress is free.
-A write of ``EPOCH_LEN`` takes effect at the next epoch start.
+Writes take effect in the core domain in the order they were sent, within 2 ``host_clk`` and 5 ``core_clk`` cycles
+after the beat is accepted. A write to a profile or slot map entry while the merge is testing a slot takes effect
+from the next slot that the merge starts. Which slot that is depends on the crossing's latency, so the order between
+a write and a slot in progress is free.
+A write of ``EPOCH_LEN`` takes effect at the first epoch start after it reaches the core.
 
 Reset values: every limit 0, every ``slot_profile`` 0, ``EPOCH_LEN`` 100,000.
 
@@ -260,12 +269,13 @@ Status record, once an epoch after slot 63:
 =====  ========================================================================================================
 beat   ``sig_tdata``
 =====  ========================================================================================================
-0      ``[63:56]`` 8'h53, ``[55:40]`` epoch number, ``[39:32]`` zero, ``[31:0]`` ``EPOCH_LEN`` in effect
-1      ``[63:32]`` records dropped since reset, ``[31:0]`` malformed configuration packets since reset
+0      ``[63:56]`` 8'h53, ``[55:40]`` epoch number, ``[39:32]`` zero, ``[31:0]`` the ``EPOCH_LEN`` of the epoch
+       that began at the end this record reports (the epoch running while it is sent)
+1      ``[63:32]`` records dropped since core reset, ``[31:0]`` malformed configuration packets since core reset
 =====  ========================================================================================================
 
 The epoch number counts the epochs that the merge has started since core reset, from 0, and wraps at 16 bits. Both
-counts saturate at 2^32 - 1.
+counts saturate at 2^32 - 1, and a host reset keeps them.
 
 Power handshake
 ---------------
@@ -279,7 +289,8 @@ port          dir     function
 
 The handshake is four-phase. Power-down: ``pwr_req`` falls; the merge finishes the response in flight and stops
 asking; the clamps close once the merge is idle; ``port_rst`` rises; the partition clocks stop; ``pwr_ack`` falls.
-The supply may drop only after ``pwr_ack`` is low. The merge then drops the rest of the epoch.
+The supply may drop only after ``pwr_ack`` is low. The merge then drops the rest of the epoch, its status record
+included, and any epoch end that it has remembered, which takes no epoch number.
 
 Power-up: ``pwr_req`` rises with the supply already good; the partition clocks start; ``port_rst`` is held for 16
 cycles, and the clamps open in its last 4 cycles, once the partition outputs are at their reset values; the partitions
@@ -306,9 +317,21 @@ port                dir     function
 
 ``mbist_start`` is raised only with ``pwr_ack`` high and no descriptors arriving. While it is high each partition
 runs March C- (w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; up r0) over its eight macros, with all-zero and
-all-one words, and then raises ``mbist_done``, with ``mbist_fail`` if any read differed. When ``mbist_start`` falls,
-both flags clear and the partition clears its macros again (``init_done`` low, about 256 cycles) before it counts
-descriptors. ``test_mode`` is used only with VDD_SW on.
+all-one words, and then raises ``mbist_done``, with ``mbist_fail`` if any read differed. A partition that is in an
+export burst finishes it first, which delays its test by up to 8 cycles. When ``mbist_start`` falls, both flags
+clear within 2 cycles at a partition and 5 at the top, and the partitions clear their macros again. Descriptors that
+arrive in the first 256 cycles after ``mbist_start`` falls are not counted, and those from 262 cycles on are. A
+descriptor still waiting in the intake FIFO when the test starts is not counted. ``test_mode`` is used only with
+VDD_SW on.
+
+The test clears every macro, but the epoch timer runs on and the export walk is kept. A walk in progress waits over
+the test and the clear after it and then goes on, and an epoch end that arrives during them is kept and starts its
+walk then. A test therefore costs no epoch its signatures or its status record, and a later power-down completes.
+The records of slots read before the test are exact. The records of slots read after it hold only the descriptors
+counted after the test (by the rule of section Epochs and the export walk), and descriptors counted before the test
+into those slots are lost. A test during a walk delays the walk and the merge by the test's length and the clear,
+so the next epoch end can come before the merge has finished, and it is then remembered (section Merge and share
+test).
 
 Partition ports
 ---------------
@@ -330,5 +353,8 @@ port               dir     function
 ``scan_out[3:0]``  out     chain outputs
 =================  ======  =====================================================================
 
-After ``port_rst`` falls the partition clears all of its macros (256 write cycles) and then raises ``init_done``. An
-``epoch_end`` or ``exp_req`` that arrives before ``init_done`` is ignored. Every output is registered.
+After ``port_rst`` falls the partition clears all of its macros (256 write cycles) and then raises ``init_done``.
+While ``init_done`` is low (after ``port_rst``, and during a memory test and the clear after it) no export burst
+starts. An ``epoch_end`` or ``exp_req`` that arrives then is kept and served once ``init_done`` rises, except that a
+request whose record the buffer already holds is answered as usual. A test starts only once an export burst in
+progress has ended, so that the burst's record is read whole. Every output is registered.

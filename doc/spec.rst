@@ -14,9 +14,8 @@ VDD_AO. It keeps the configuration, merges the ports' tables, runs the share tes
 AXI4-Stream interfaces. The process is ASAP7 and the core clock is 1.25 GHz at the slow corner (SS, 0.63 V, 100 C).
 
 The ports and registers are specified in the interface document, *Interface of the attack fingerprint generator*,
-and are not repeated here. Nothing here has been measured yet. Figures marked as estimates come from hand
-calculation, the kit's abstracts or a typical-only macro view, and the run records replace them as the flow produces
-measured ones.
+and are not repeated here. Figures marked as estimates come from hand calculation, the kit's abstracts or a
+typical-only macro view, and the run records replace them as the flow produces measured ones.
 
 Levels and names
 ----------------
@@ -80,13 +79,13 @@ partitions, to the eight partition clock pins, with equal wire and equal buffers
 from its root, with a repeater every 68.64 um: every tap is 480.48 um of wire and eight buffers from the root. Each
 tap drives the partition's clock gate (``afg_icg``), placed in the strip directly above the partition's clock pin at
 the north centre of the partition. The power sequencer drives the gate's enable, and ``test_mode`` drives its test
-enable. The register that drives each gate's enable is clocked from the gate's own tap, so that the enable meets
-the gate's early clock within the cycle.
+enable.
 
 Each partition builds its own tree from its clock pin in its own flow, and its views carry the mean latency from the
 pin to its registers (about 200 ps at SS). The top's registers are clocked in branches:
 
-* a register that talks to one partition only (its slice and its sequencer bits) hangs from that partition's tap,
+* a register that talks to one partition only (a slice register that drives the partition's pins, and the
+  sequencer's copy for the partition) joins that partition's branch, whose head hangs from the partition's tap
   ahead of the gate, so it keeps running while the partition is off and shares the trunk down to the tap,
 * the registers over the middle four partitions (merge, share, configuration and the FIFOs' core sides) form one
   branch on the root,
@@ -95,6 +94,12 @@ pin to its registers (about 200 ps at SS). The top's registers are clocked in br
 The tree builder makes a tree under each branch head, and a chain of delay buffers ahead of the head then brings the
 mean arrival of the branch's registers to that of the partitions' registers at the slow corner, since the partitions'
 port budgets take the top's registers to be clocked with their own. ``host_clk`` has its own tree from its pin.
+
+Each gate's enable comes from the sequencer's clock flop for that partition, which stands beside the gate. Like the
+rest of the sequencer's copy, the flop is clocked from the partition's branch, behind the branch's balancing delay
+chain, because from the tap it would be early against its own data, which comes across the strip from the
+sequencer's state. The enable then leaves about 600 ps after the gate's clock edge and is timed as an ordinary
+path.
 
 Every macro input has a hold requirement of 50 ps in the typical-only view, which at the fast corner would cost up to
 five buffers an input. We schedule the macro clock pins early by up to that amount (useful skew) to remove most of
@@ -243,7 +248,8 @@ The next burst starts when the top has taken the record and the FIFO has room fo
 during a burst. At line rate the FIFO gains one free slot in 21 (see Descriptor contract), so draining four
 descriptors takes 84 slots, or 168 cycles. A slot then costs 8 + 168 = 176 cycles and a walk about 64 x 176 = 11,264
 cycles (estimate, rounded to 11,000 below). An ``epoch_end`` that comes during a walk starts the next walk once this
-one ends, and at most one such end is kept. With ``EPOCH_LEN`` within its bounds this never happens.
+one ends, and at most one such end is kept. With ``EPOCH_LEN`` within its bounds this happens only after an epoch
+with many records (below) or a memory test during the walk (section Test).
 
 Epoch length bounds
 ~~~~~~~~~~~~~~~~~~~
@@ -325,10 +331,10 @@ The epoch timer is held at zero, with ``epoch_end`` low, until ``pwr_ack`` rises
 during power-up, an end just before ``pwr_ack`` rose would start walks that the merge does not follow, and its first
 slot 0 would read a record that had closed an epoch earlier (second review, case S4).
 
-A power-up takes about 290 cycles after ``pwr_req`` is synchronized: 16 cycles of ``port_rst``, a few to open the
-clamps, 256 cycles to clear the macros and a few for ``pwr_ack`` (estimate). A power-down takes at most the rest of
-the response in flight plus a few cycles for each step (estimate). Descriptors that arrive while a partition is off,
-in reset or clearing are not counted.
+A power-up takes 280 cycles from ``pwr_req`` to ``pwr_ack`` in simulation: the synchronizer, 16 cycles of
+``port_rst`` (the clamps open in its last 4), 256 cycles to clear the macros and a few register stages. A power-down
+takes at most the rest of the response in flight plus a few cycles for each step (estimate). Descriptors that arrive
+while a partition is off, in reset or clearing are not counted.
 
 Resets
 ------
@@ -382,6 +388,15 @@ word, so a clear leaves the old ones set and the March test fails, and ``fakeram
 (review finding R3). We write our own model of each: a write replaces the word, ``rd_out`` shows the old word in a
 write cycle, and ``rd_out`` goes unknown after an edge with ``ce_in`` low. The wrappers use ``rd_out`` only in the
 cycle after a read, and memory BIST is simulated on the final netlist with these models.
+
+A test clears every macro but leaves the export walk alone. The export unit is reset by ``port_rst`` only, and it
+starts no burst while ``init_done`` is low, so a walk in progress, a remembered epoch end and a pending request are
+kept over the test and the clear after it, and the walk goes on over the cleared macros once ``init_done`` rises. A
+request whose record is already in the buffer is answered during the test, since it needs no macro. The test in turn
+starts only in a cycle in which no burst is in progress or starting, so a burst's record is read whole before the
+test takes the macros. The top needs no change for the test. Its epoch timer runs on, and the merge waits for the
+partitions' answers. What a test does to the epoch in progress is stated in the interface document, section Memory
+BIST and test.
 
 Sizing
 ------
@@ -508,29 +523,47 @@ Timing across the partition boundary
 ------------------------------------
 
 Every functional signal between a partition and the top is registered on both sides, except the descriptors, which
-enter the top at its south pins and are registered first in the partition. The partition is constrained with its own
-clock pin as the reference, and the top's clock latency to that pin is not credited, which keeps the partition's
-constraints independent of the top's tree.
+enter the top at its south pins and are registered first in the partition. A partition's budgets count from the mean
+clock arrival at its own registers, and the top's latency to the partition's clock pin plays no part in them, so the
+partition's constraints do not depend on the top's tree. The top's registers are balanced to the same mean (section
+Clock plan). Each budget below is given as a delay at the partition pin, the part of the 800 ps cycle spent outside
+the partition, and the partition keeps the rest less the 24 ps setup uncertainty. The partition's functional constraints and its sign-off
+configuration use these figures.
 
-A descriptor has 320 ps of input delay at the top pin. It then passes one buffer in the south strip and up to about
-70 um of wire to the partition's pins at the south centre (``t_strip``), and is captured in the partition's input
-register. An input from the north strip leaves a top register (``t_cq``), crosses about 20 um of wire (``t_wire``)
-and meets the partition's register with the skew left by the clock trees (``t_skew``). An output leaves a partition
-register and passes the wire, a clamp (``t_clamp``) and the setup of the top register above the partition
-(``t_setup``). The partition's share is what remains of the cycle:
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 10 40
 
-* descriptor input delay ``d_in = 320 ps + t_strip``
-* north input delay ``d_in = t_cq + t_wire + t_skew``
-* north output delay ``d_out = t_wire + t_clamp + t_setup + t_skew``
-* partition share ``800 ps - 24 ps - d_in`` (or ``- d_out``)
+   * - path
+     - partition pins
+     - delay at the pin
+     - partition share
+     - reason
+   * - descriptors in
+     - ``desc_valid``, ``desc_data``
+     - 380 ps
+     - 396 ps
+     - The top's pin has 320 ps from the parser. A buffer in the south strip and 6 um of wire add about 25 ps, and
+       we keep 35 ps more for derates and the skew between the top's and the partition's trees.
+   * - north inputs
+     - ``epoch_end``, ``exp_req``, ``exp_slot``, ``exp_field``, ``port_rst``, ``mbist_start``
+     - 200 ps
+     - 576 ps
+     - Each comes from a top register directly above the partition. Its clock to output, one buffer, 30 um of wire
+       and the skew between the levels take about 150 ps. The rest of the cycle is kept inside, where ``port_rst``
+       fans out to every synchronous reset.
+   * - north outputs
+     - ``exp_valid``, ``exp_last``, ``exp_data``, ``init_done``, ``mbist_done``, ``mbist_fail``
+     - 400 ps
+     - 376 ps
+     - Each is registered again directly above the partition, behind its clamp. The cycle is split in halves, and
+       the top's half covers the clamp gate, the wire into the north strip, setup and the skew between the levels.
+   * - scan in and out (``func``)
+     - ``scan_in``, ``scan_out``
+     - 400 ps
+     - 376 ps
+     - Halves again, because the chains run straight from the top's pins at the north centre, up to 600 um away.
 
-===================  ==================================  =============================  =============================
-path                 terms (estimates)                   delay at the partition pin     partition share
-===================  ==================================  =============================  =============================
-descriptors in       t_strip 40                          360 ps (estimate)              416 ps (estimate)
-north inputs         t_cq 60, t_wire 20, t_skew 20       100 ps (estimate)              676 ps (estimate)
-north outputs        t_wire 20, t_clamp 20, t_setup 30,  90 ps (estimate)               686 ps (estimate)
-                     t_skew 20
-===================  ==================================  =============================  =============================
-
-``scan_en``, ``test_mode`` and the scan pins are timed only in ``shift``, at 10 ns, and are constant in ``func``.
+The partition's shares are before the 5% OCV derate. ``scan_en`` and ``test_mode`` are held constant in each mode (0
+in ``func``, 1 in ``shift``). The shift constraints keep the figures above except for the scan pins, which get
+4.5 ns for the tester's 4.0 ns at the top's pins and up to 600 um of repeated wire in the north strip.

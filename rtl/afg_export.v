@@ -2,13 +2,15 @@
 // and clears the slot's histogram words in every engine, sums the length bins into the packet total and reads and
 // clears the top-k words in the burst's second slot, after the last descriptor's write-back. The record waits in a
 // buffer until the top has asked for all four fields, and the next burst starts once the buffer is free and the
-// descriptor FIFO can take what arrives during a burst.
+// descriptor FIFO can take what arrives during a burst. No burst starts while run (the partition's init_done) is
+// low, so a walk waits over a memory test and goes on over the cleared macros.
 
 module afg_export #(
     parameter TOPK_DEPTH = 8
 ) (
     input             clk,
     input             rst,
+    input             run,
     input             phase,
 
     input             epoch_end,
@@ -52,7 +54,7 @@ module afg_export #(
 
     // Up to five descriptors are pushed from the start decision to the burst's last pop, so we start with at most
     // three in the FIFO and never push into a full one.
-    wire start = phase & walking & ~busy & ~(|finish) & ~buffer_full & (fifo_count <= 4'd3);
+    wire start = phase & run & walking & ~busy & ~(|finish) & ~buffer_full & (fifo_count <= 4'd3);
     wire burst_end = busy & (step == 3'd7);
 
     assign claim = start | (busy & ~burst_end);

@@ -1,12 +1,14 @@
 // Memory clear and March C- test of the partition's eight macros. After reset, and again after a test, every
 // address is written with zeros, one per cycle, before init_done rises. While mbist_start is held the March
 // elements run on all macros at once in two-cycle steps, reading in the first cycle and writing in the second, and
-// the read data are checked against all-zero or all-one words in the second cycle.
+// the read data are checked against all-zero or all-one words in the second cycle. A test starts only in a cycle
+// in which no export burst is in progress or starting (hold low).
 
 module afg_mbist (
     input            clk,
     input            rst,
     input            mbist_start,
+    input            hold,
 
     input      [3:0] hist_any_one,
     input      [3:0] hist_all_one,
@@ -109,7 +111,7 @@ module afg_mbist (
 
                 READY: begin
                     address <= 8'd0;
-                    if (start) begin
+                    if (start & ~hold) begin
                         state <= DRAIN;
                         init_done <= 1'b0;
                     end

@@ -1,7 +1,9 @@
 // Port partition of the attack fingerprint generator. The intake queues descriptors and issues one per two-cycle
 // macro slot to the four field engines, which count them in per-slot histograms and top-k tables. The export unit
 // walks the slots at every epoch end and answers the top's requests, and the memory test unit clears the macros
-// after reset and runs the March test.
+// after reset and runs the March test. The export unit is reset by port_rst alone: while init_done is low it keeps
+// its walk, a remembered epoch end and a pending request, and starts no burst, so an epoch end or a request that
+// arrives during a memory test or the clear after it is served once init_done rises.
 
 module afg_port #(
     parameter TOPK_DEPTH = 7
@@ -42,8 +44,6 @@ module afg_port #(
         else
             phase <= ~phase;
     end
-
-    wire run_rst = port_rst | ~init_done;
 
     // Intake
 
@@ -233,7 +233,8 @@ module afg_port #(
         .TOPK_DEPTH (TOPK_DEPTH)
     ) u_export (
         .clk              (core_clk),
-        .rst              (run_rst),
+        .rst              (port_rst),
+        .run              (init_done),
         .phase            (phase),
         .epoch_end        (epoch_end),
         .exp_req          (exp_req),
@@ -257,12 +258,14 @@ module afg_port #(
         .ttl_flags_topk   (ttl_flags_topk)
     );
 
-    // Memory clear and test
+    // Memory clear and test. A test waits for the export's burst in progress, so that the burst's record is read
+    // whole before the test takes the macros.
 
     afg_mbist u_mbist (
         .clk          (core_clk),
         .rst          (port_rst),
         .mbist_start  (mbist_start),
+        .hold         (claim),
         .hist_any_one (hist_any_one),
         .hist_all_one (hist_all_one),
         .topk_any_one (topk_any_one),

@@ -29,8 +29,8 @@ sdc = ["constraints/afg_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/afg_port.shift.sdc"]
 
-# The partition's port budgets follow from the top's, as derived in the specification (timing across the
-# partition boundary). They are the project's own and are not locked.
+# The partition's port budgets are those of its functional constraints, whose reasons the specification gives
+# (timing across the partition boundary). They are the project's own and are not locked.
 [[timing.port]]
 name = "desc*"
 modes = ["func", "shift"]

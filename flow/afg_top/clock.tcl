@@ -123,10 +123,10 @@ dict for {port x} $pin_x {
 }
 
 # Branches
-# A register that talks to one partition only, its slice and its sequencer bits, joins that partition's tap,
-# so that the path shares the trunk down to the tap. The registers over the middle four partitions, the merge
-# and share logic, form one branch on the root, so that the many paths among them meet one tree. The rest
-# join the branch of the nearest tap.
+# A register that talks to one partition only, its slice and its sequencer bits, joins that partition's branch,
+# so that the path shares the trunk down to the partition's tap. The registers over the middle four partitions,
+# the merge and share logic, form one branch on the root, so that the many paths among them meet one tree. The
+# rest join the branch of the nearest tap.
 set centre_west [expr {[dict get $pin_x 2] + $segment}]
 set centre_east [expr {[dict get $pin_x 5] - $segment}]
 
@@ -166,12 +166,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The sequencer's copies for a partition (u_pwr_seq.g_copy[i]) join its tap. The database escapes the brackets of
-# generated names (u_pwr_seq.g_copy\[5\].u_iso_open), so names are matched without the escapes. In T6 the match
-# was written for the slices as well (g_slice[i]) against the escaped name and never took effect: T6's isolation
-# register of copy 5 stood in the centre's span, went to the centre branch and arrived 42.3 ps after the mean of
-# the 17 registers on port paths (sign-off port skew). The slices stay by location, since placement does not keep
-# them over their partitions (up to 300 um away in T6), and a tap branch would then run that far.
+# The sequencer's copies for a partition (u_pwr_seq.g_copy[i]) join that partition's branch, whose head hangs from
+# the partition's tap behind the branch's balancing delay chain (section balance below). The database escapes the
+# brackets of generated names (u_pwr_seq.g_copy\[5\].u_iso_open), so names are matched without the escapes. The
+# slices' registers are not matched by name, since placement does not keep them over their partitions and a branch
+# would then run that far: those that drive one partition's pins join its branch (above), the rest by location.
 foreach register $registers {
     set plain [string map {\\ {}} [$register getName]]
     if {[regexp {^u_pwr_seq\.g_copy\[([0-7])\]\.} $plain -> port]} {
