@@ -11,7 +11,10 @@ set block [ord::get_db_block]
 
 # core size
 # The macro columns fix the height: four top-k macros (187.2 um) with the intake band under them and the
-# export band over them. The width follows from 54% of standard cells and macros over the core.
+# export band over them. The width is fixed at 125.28 um, about 54% of standard cells and macros over the core,
+# because the top's supply straps repeat every 6.864 um, a twentieth of the partition pitch with its 12 um
+# channel. A width rounded up from 54% alone can take one more 0.432 um step, and the top's VSS joins then miss
+# the straps of the eastern partitions.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,9 +29,13 @@ foreach inst [$block getInsts] {
 set row_height 0.27
 set site_width 0.054
 set core_height [expr {834 * $row_height}]
-set core_width [expr {ceil(($cell_area + $macro_area) / 0.54 / $core_height / 0.432) * 0.432}]
-puts [format "synthesized cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+set core_width 125.28
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "synthesized cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um, %.1f%% utilization" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+if {$utilization > 0.55} {
+    error "synthesized utilization [format %.1f [expr {100 * $utilization}]]% over 55% in the fixed outline"
+}
 
 # The die edge is the core edge on the west and east, so the outer macros are flush with it.
 set margin [expr {4 * $row_height}]

@@ -14,6 +14,14 @@ set_voltage_domain -name CORE -power VDD_AO -ground VSS -secondary_power VDD_SW
 # over the strips and channels. M7 and M9 straps stand 6.864 um apart, a twentieth of the partition pitch, so
 # every partition and every channel sees the same pattern and the VSS straps of both grids line up.
 set strap_pitch 6.864
+set partition_x {}
+foreach port {0 1} {
+    lappend partition_x [lindex [[[ord::get_db_block] findInst u_port$port] getLocation] 0]
+}
+set partition_pitch [ord::dbu_to_microns [expr {[lindex $partition_x 1] - [lindex $partition_x 0]}]]
+if {abs($partition_pitch / $strap_pitch - round($partition_pitch / $strap_pitch)) > 1e-6} {
+    error "partition pitch $partition_pitch um is not a multiple of the strap pitch $strap_pitch um"
+}
 
 # top logic
 # M8 and M9 straps are as wide as the deck allows (2 um at most, 1 um apart). Over the partitions the
