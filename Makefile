@@ -57,7 +57,7 @@ build/$(2)/$(6).odb: build/$(2)/stamps/$(6)
 	LEVEL=$(2) STAGE=$(5) $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee build/$(2)/extract_$(5).log
 	LEVEL=$(2) ECO_SOURCE=$(5) ECO_STAGE=$(6) $(4) openroad -threads 8 -no_splash -exit flow/lib/eco.tcl 2>&1 \
 		| tee build/$(2)/$(6).log
-	if [ -f build/$(2)/$(6)_groute.odb ]; then ECO_STAGE=$(6) flow/lib/eco_route.sh $(2); \
+	if [ -f build/$(2)/$(6)_groute.odb ]; then ECO_STAGE=$(6) $(4) flow/lib/eco_route.sh $(2); \
 	else LEVEL=$(2) ECO_STAGE=$(6) SOURCE=$(5) $(OPENROAD) flow/lib/eco_apply.tcl 2>&1 \
 		| tee build/$(2)/$(6)_apply.log; fi
 	if [ -f build/$(2)/$(6)_groute.odb ]; then \
@@ -157,9 +157,11 @@ $(eval $(call openroad_stage,top,afg_top,floorplan,build/afg_top/synth.v,flow/af
 $(eval $(call openroad_stage,top,afg_top,pdn,build/afg_top/floorplan.odb,flow/afg_top/pdn.tcl,$(TOP_SETUP),4))
 $(eval $(call openroad_stage,top,afg_top,place,build/afg_top/pdn.odb,flow/lib/place.tcl,$(TOP_FUNC),4))
 $(eval $(call openroad_stage,top,afg_top,scan,build/afg_top/place.odb,flow/afg_top/scan.tcl,$(TOP_BACKEND),4))
-$(eval $(call openroad_stage,top,afg_top,cts,build/afg_top/scan.odb,flow/afg_top/clock.tcl,$(TOP_BACKEND) build/afg_port/afg_port_SS.latency,8))
-$(eval $(call openroad_stage,top,afg_top,groute,build/afg_top/cts.odb,flow/lib/groute.tcl,$(TOP_BACKEND),8))
-$(eval $(call openroad_stage,top,afg_top,route,build/afg_top/groute.odb,flow/lib/droute.tcl,$(TOP_BACKEND),8))
+# The top's clock, routing and ECO reroutes run on 12 threads: its partition's sign-off (6) overlaps only its
+# first stages, on 4.
+$(eval $(call openroad_stage,top,afg_top,cts,build/afg_top/scan.odb,flow/afg_top/clock.tcl,$(TOP_BACKEND) build/afg_port/afg_port_SS.latency,12))
+$(eval $(call openroad_stage,top,afg_top,groute,build/afg_top/cts.odb,flow/lib/groute.tcl,$(TOP_BACKEND),12))
+$(eval $(call openroad_stage,top,afg_top,route,build/afg_top/groute.odb,flow/lib/droute.tcl,$(TOP_BACKEND),12))
 # The top's last setup miss was a long wire in the north strip, and sign-off read two pins over the slew limit
 # that the flow's extraction put just under it (run T5). On T6 the slew margin cleared the slew misses; setup
 # buffering failed on the counter's path (RSZ-0075), so ECO_SETUP_BUFFERS acted only by letting cells size
@@ -168,7 +170,7 @@ $(eval $(call openroad_stage,top,afg_top,route,build/afg_top/groute.odb,flow/lib
 # had timed on wire-load estimates, left -13.7 ps on partition-to-slice paths; hence a hold margin.
 # The top's clock trims on the routed database (flow/afg_top/eco_clock.tcl) come ahead of the repair.
 TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_SETUP_BUFFERS=1 ECO_HOLD_MARGIN=15 \
-	ECO_CLOCK=flow/afg_top/eco_clock.tcl
+	ECO_CLOCK=flow/afg_top/eco_clock.tcl ECO_THREADS=12
 $(eval $(call eco_stage,top,afg_top,$(TOP_BACKEND) flow/afg_top/eco_clock.tcl,$(TOP_ECO_SETTINGS),route,eco))
 # The first ECO's repair times the trimmed clock nets without parasitics, since they are routed only after
 # it: in T16 that left -6.2 ps of hold at FF on copy 0's trimmed isolation flop. A second ECO repairs on the
@@ -176,7 +178,8 @@ $(eval $(call eco_stage,top,afg_top,$(TOP_BACKEND) flow/afg_top/eco_clock.tcl,$(
 # buffers, which it times on estimates, as in the first. The first ECO's delay buffers at the isolation flops read
 # later once routed (copy 7 of T19: +10.2 ps trimmed, +36.8 ps extracted, against sign-off's 40 ps), so the second
 # takes them off a flop that stands more than 10 ps after the mean (flow/afg_top/eco_clock_late.tcl).
-TOP_ECO2_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_CLOCK=flow/afg_top/eco_clock_late.tcl
+TOP_ECO2_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_CLOCK=flow/afg_top/eco_clock_late.tcl \
+	ECO_THREADS=12
 $(eval $(call eco_stage,top,afg_top,$(TOP_BACKEND) flow/afg_top/eco_clock_late.tcl,$(TOP_ECO2_SETTINGS),eco,eco2))
 $(eval $(call openroad_stage,top,afg_top,final,build/afg_top/eco2.odb,flow/lib/final.tcl,$(TOP_BACKEND),4))
 build/afg_top/final.def build/afg_top/final.v build/afg_top/final.spef: build/afg_top/final.odb

@@ -4,9 +4,10 @@
 set -o pipefail
 level=$1
 stage=${ECO_STAGE:-eco}
+threads=${ECO_THREADS:-8}
 for attempt in 1 2 3 4; do
     log=build/$level/${stage}_route_$attempt.log
-    if LEVEL=$level ECO_STAGE=$stage openroad -threads 8 -no_splash -exit flow/lib/eco_route.tcl 2>&1 | tee "$log"; then
+    if LEVEL=$level ECO_STAGE=$stage openroad -threads $threads -no_splash -exit flow/lib/eco_route.tcl 2>&1 | tee "$log"; then
         exit 0
     fi
     pin=$(grep -o 'Pin [^ ]* does not have access point' "$log" | tail -1 | cut -d' ' -f2)
