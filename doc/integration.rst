@@ -8,12 +8,13 @@ hard block, ``afg_top``, which holds eight instances (``u_port0`` to ``u_port7``
 The design is described in the *Specification of the attack fingerprint generator*, and every port and register in
 the *Interface of the attack fingerprint generator*.
 
-The block is **not released**. Each level has passed its full sign-off once, from separate runs on one build folder:
-the partition in S8 (commit 237bd9b) and the top in T17 (commit a55117c, setup +10.2 ps at SS and hold +15.0 ps at
-FF in both modes), each with its row in ``runs/signoff.csv``. Since then the partition's clock tree starts from a
-buffer at its clock pin (P13) and its timing views were rewritten to time as flat timing does; the release build,
-one ``make signoff`` from an empty build folder with both changes, had not reached sign-off at this note's commit
-(section Open items). Every measured figure below names its run.
+The block is **not released** and is not signed off at its present RTL. The partition's export unit changed at
+24f6a7d so that a memory BIST no longer stops the merge (section Test modes). The partition has been laid out
+again on it (P17), and its sign-off and the top's layout on it were under way at this note's commit (section Open
+items). The figures below come from the signed-off databases of the RTL before that change: the partition in S7 to
+S10 (the row in ``runs/signoff.csv`` is S10's, commit c077c41) and the top in T17 (commit a55117c, setup +10.2 ps
+at SS and hold +15.0 ps at FF in both modes, its row in ``runs/signoff.csv``). Every measured figure below names
+its run.
 
 Outline and pins
 ----------------
@@ -240,10 +241,9 @@ These parts of the hand-off rest on estimates or on models instead of measuremen
 Open items
 ----------
 
-* Release 1.0 is not made. It needs both levels' SIGNOFF PASS from one ``make signoff`` of a clean checkout; that
-  build, at commit e6ef192 (P13's partition, the rewritten views with an early twin of each clock-to-output arc),
-  was under way at this note's commit. S10 (partition) and T17 (top) are the last signed-off databases, from
-  separate runs.
+* Both levels' sign-off at 24f6a7d: the partition's sign-off and the top's layout on P17 were under way at this
+  note's commit, and the top's sign-off, the own checks and the views follow.
+* Release 1.0 is not made. It needs both levels' SIGNOFF PASS from one ``make signoff`` of a clean checkout.
 * Hierarchical against flat timing (the project's own check, 5 ps): with P13's partition and the views of e6ef192
   on T17's top, every class of path between the partitions and the top agrees within 1.2 ps at SS and FF in both
   modes. The check has not yet run on a build made with these views. Flat timing over both levels passes on T17

@@ -28,6 +28,8 @@ S8     afg_port    237bd9b      GDS, S8 (PASS)  +7.3        0         +4.3      
 P13    afg_port    478b3b6      GDS, S9 (PASS)  +5.6        0         +5.0      0         0 (1)  -- (14)
 P14    afg_port    c077c41      GDS, S10 PASS   +5.6        0         +5.0      0         0 (1)  28,934 / 56.7% (17)
 P15    afg_port    e6ef192      GDS, S11 PASS   +5.6        0         +5.0      0         0 (1)  28,934 / 56.7% (18)
+P16    afg_port    24f6a7d      ECO             +3.6        --        +9.1      0         0      -- (21)
+P17    afg_port    3d5be55      GDS, S12        +3.4        --        +1.0      0         0      29,784 / 57.0% (22)
 T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
                    commit
 T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
@@ -64,6 +66,7 @@ T17    afg_top     a55117c      GDS, sign-off   +10.2       0         +15.0     
 T18    afg_top     c077c41      ECO, stopped    -5.9        --        -6.7      0         0      -- (17)(18)
 T19    afg_top     e6ef192,     second ECO,     +10.2       --        +15.0     0         0      -- (18)(20)
                    2efbe96      final under way
+T20    afg_top     02993ce      under way       --          --        --        --        --     -- (22)
 T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        --        --     32,358 (19)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
@@ -143,6 +146,16 @@ T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        
      sign-off ran twice more in that build (SIGNOFF PASS, S10's figures), and its release run
      (``signoff run signoff/afg_port.toml --release -j 4``) gave SIGNOFF PASS with 29 checks.
 
+(21) The partition at the mend of memory BIST during an export walk (``bist_walk.rst``), with its width
+     rounded up from 54% to 125.712 um. Timing is the flow's extraction after its ECO. The top's grid stage
+     stopped on it (PSM-0069, VSS of ports 5 to 7 unconnected), so it was not signed off.
+
+(22) P17 is P16 with the partition's width fixed at 125.28 um (3d5be55), rebuilt from its floorplan by ``make
+     port-backend`` at that commit (the partition's inputs are unchanged at 02993ce). Timing is the flow's
+     extraction after the ECO's swap round, and cells and utilization the final stage's. Its sign-off S12 (``make
+     signoff-port``) and the top T20 (``make top-backend`` at 02993ce) were under way at the commit of this row
+     (``bist_walk.rst``).
+
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan
     stage (DPL-0036). T8 stopped in global placement on RSZ-2002.
@@ -159,6 +172,7 @@ Records:
 - ``bench_reset_budget.rst``: the host reset test that used up the signature wait budget.
 - ``top_closure.rst``: T7 to T15, placement regions, clock branches and scan order by group, the grid by region,
   and the views against flat timing.
+- ``bist_walk.rst``: the mend of memory BIST during an export walk, its bench tests, M9 and M10, P16 and P17.
 
 Function checks (``signoff run ... --only lock,design,bench,mutants``):
 
@@ -174,6 +188,8 @@ M5     afg_port    37375b4      29 of 30                        20 of 20 (in S6)
 M6     afg_top     37375b4      27 of 30                        18 of 20 (in T6)
 M7     afg_port    e34fa51      30 of 30                        20 of 20 (in S7)
 M8     afg_top     e34fa51      28 of 30                        18 of 20 (in T10)
+M9     afg_port    24f6a7d      30 of 30                        20 of 20
+M10    afg_top     24f6a7d      28 of 30                        18 of 20
 =====  ==========  ===========  ==============================  ==============================
 
 (4) Measured on the working tree just before the bench commit that followed it (the top-k run for M1b, the

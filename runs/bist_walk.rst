@@ -1,0 +1,100 @@
+Memory BIST during an export walk: the mend and its runs
+========================================================
+
+A memory test started during an export walk, or ending within about 240 cycles of an epoch end, stopped the merge
+and the power handshake until core reset. The partition held its export unit in reset while ``init_done`` was low
+(``port_rst | ~init_done``), and ``init_done`` falls for the test and the clear after it. The reset dropped the
+walk, a remembered epoch end and a pending request, and an epoch end during the clear was ignored. The top runs on
+through a test, so the merge waited in ``COLLECT`` for an answer that never came, and a later power-down waited in
+the sequencer's ``DRAIN`` for ``merge_idle``.
+
+The mend (24f6a7d) is in the partition only:
+
+- ``afg_export`` is reset by ``port_rst`` alone and starts no burst while ``init_done`` is low, so a walk waits
+  over the test and the clear and goes on over the cleared macros. A request whose record is already buffered is
+  answered during the test.
+- ``afg_mbist`` starts a test only in a cycle in which the export has no burst in progress or starting (its
+  ``claim``), so a burst's record is read whole before the test takes the macros. A test starts up to 8 cycles
+  later than before.
+
+The top's RTL is unchanged. The interface document states what a test does to the epoch in progress (section
+Memory BIST and test) and that a partition keeps an ``epoch_end`` or ``exp_req`` while ``init_done`` is low.
+
+Bench
+-----
+
+Two tests were added to the top-level bench (99222c6) and run in its memory BIST entry,
+``+test=mbist,mbist_walk,mbist_edge``, because sign-off takes at most 12 bench runs and both designs had 12. Each
+runs from its own reset and each also runs alone.
+
+==============  ==========================================================================================
+test            what it does and requires
+==============  ==========================================================================================
+``mbist_walk``  ``EPOCH_LEN`` 16,384, a memory test 3,000 cycles into epoch 1's walk. Epochs 1 and 2 must
+                close with their status records (records of slots read before the test are compared, the
+                cleared ones are not), epoch 3 is compared in full, a power-down must end within 64 cycles,
+                and the first epoch after power-up is compared in full.
+``mbist_edge``  After a quiet epoch's status record, a test whose ``mbist_start`` falls 8 cycles before the
+                next epoch end. That epoch must send its status record and no signature, then as above.
+==============  ==========================================================================================
+
+The partition's own bench raises ``mbist_start`` 0 to 12 cycles after an ``epoch_end`` and after the request for
+slot 5 field 3, and requires every record answered before the test to be exact, later ones exact or cleared in
+slot order, and the walk to finish.
+
+Both levels' ``signoff run --only lock,design,bench`` on the RTL before the mend (worktree at 99222c6)::
+
+    BENCH FAIL status record of epoch 1 not received (test mbist_walk, core cycle 117748, 94198810)
+
+and, with the two tests in the other order::
+
+    BENCH FAIL status record of epoch 2 not received (test mbist_edge, core cycle 126890, 101512410)
+
+The partition's bench failed on all three seeds (``no answer for slot 0 field 0 within 7000 cycles``). Every other
+bench run passed. With the mend, every run passes at both levels. Sweeps outside sign-off, with ``+offset``: before
+the mend ``mbist_edge`` hung for a fall 0 to 240 cycles before the end and passed from 260; ``mbist_walk`` hung for
+every start from 1,500 to 12,000 cycles after the end. With the mend both passed over 0 to 600 and 1,500 to 12,000.
+
+Function checks on 24f6a7d (``signoff run ... --only lock,design,bench,coverage,mutants``):
+
+==========  =====================  =====================  ==============================================
+level       coverage, lines        mutants, all           mutants, control
+            and branches
+==========  =====================  =====================  ==============================================
+afg_port    96.2%, 97.5%           30 of 30 (96.7% by     20 of 20 (one set aside by rule)
+                                   the design's own
+                                   bench)
+afg_top     97.7%, 97.4%           28 of 30 (2 proved     18 of 20
+                                   equivalent, 2 set
+                                   aside)
+==========  =====================  =====================  ==============================================
+
+The top's four survivors are those of T17, each argued in the design review (section "Mutants that no port
+shows"); the argument for ``ctl_topk_ce`` at ``afg_engine`` line 214 still holds, since the export still samples
+the top-k read data at step 3 of a burst after its step-2 read.
+
+Not covered: a test that starts in the middle of an export burst is caught only by the partition's own bench (a
+variant of the mend without its ``hold`` term passed both top-level tests), and ``signoff run --only bench`` does
+not run that bench. The records of the epoch that a test overlaps are compared only for slots read before the
+test. ``mbist_edge`` has about 700 cycles of slack before the end it aims at, so a slower walk would fail it on its
+own plan check. The 64-cycle power-down bound and the 6,000-cycle bound on the test are the bench's.
+
+Partition layout
+----------------
+
+P16, the partition from synthesis at 24f6a7d, took its width from 54% of its synthesized area rounded up to a
+0.432 um step: 3,402.9 um2 of cells and 11,842.3 um2 of macros gave 125.712 um, one step more than the 125.28 um of
+the earlier runs. It routed and passed its ECO (the flow's extraction: setup +3.6 ps, hold +9.1 ps), but the top's
+grid stage then stopped::
+
+    [WARNING PSM-0039] Unconnected instance u_port5/VSS at location (763.416um, 119.545um).
+    [WARNING PSM-0039] Unconnected instance u_port6/VSS at location (901.128um, 119.545um).
+    [WARNING PSM-0039] Unconnected instance u_port7/VSS at location (1038.840um, 119.545um).
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The top's straps repeat every 6.864 um, a twentieth of the partition pitch (137.28 um with the 12 um channels).
+At 137.712 um the partition grids drift 0.432 um a partition against the top's, and the VSS joins on M9 missed the
+eastern partitions. That outline would also have broken the locked die-area goals of both levels (28,482 and
+303,962 um2). 3d5be55 fixes the partition's width at 125.28 um (54.0% at this RTL; the floorplan stops over 55%),
+and the top's grid stage now stops at once on a partition pitch that is not a multiple of the strap pitch (on
+P16: ``partition pitch 137.712 um is not a multiple of the strap pitch 6.864 um``).

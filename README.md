@@ -8,21 +8,20 @@ profiles and sends signatures on an AXI4-Stream. In all the block is 267,843 cel
 
 ![Routed top level: eight partitions with their macros along the south edge, the top's cells by unit over ports 3 and 4 and down the channel between them, and the clock trunk (T17)](runs/afg_top_layout.png)
 
-Both levels are routed to GDS and each has a full SIGNOFF PASS with its row in `runs/signoff.csv` written by
-`signoff run --record`: the partition in S10 (the release build's, with a clock buffer at its pin; before it S8,
-without the buffer), the top in T17 (commit a55117c, `signoff run signoff/afg_top.toml -j 12 --record`, 29 checks:
-slack in both modes at every corner, setup +10.2 ps, hold +15.0 ps; clocks, open since T6, now passing;
-electrical, drc, LVS, routing and IR drop on the grid by region, VDD_SW 1.32%, VSS 1.31%, VDD_AO 0.93% against
-2.0%). T17 was built on S8's partition, so the two rows come from different builds, not from one `make signoff` of a
-clean checkout, and release 1.0 is not made. Since T17 the partition builds its clock tree from a buffer at its clock pin (P13,
-merged at 165a59b) and its timing views are written to time as flat timing does (c077c41), with an early twin of
-each clock-to-output arc (e6ef192): on T17's top with P13's partition, the views and flat timing agree within 1.2 ps
-on every path class. The release build, one `make -j2 signoff` from an empty build folder at e6ef192 (resumed at
-3872dad from the top's first ECO), was under way at this commit: its partition passed sign-off and the release
-run (`signoff run --release`), and its top has not reached sign-off (see "Closed and open"). Flat timing passes on T17. The records
-of the closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_backend.rst`.
+The block is not signed off at its present RTL. At 24f6a7d the partition's export unit was changed so that a
+memory BIST no longer stops the merge and the power handshake (a defect that two new bench tests show,
+`runs/bist_walk.rst`); the top's RTL did not change. The partition has been rebuilt on it (P17, with its outline
+fixed at 125.28 um by 3d5be55), and its sign-off S12 and the top's layout on it (T20) were under way at this
+commit. The last full SIGNOFF PASS of each level, with its row in `runs/signoff.csv` written by `signoff run
+--record`, is of the RTL before that change: the partition in S10 (setup +5.6 ps, hold +5.0 ps) and the top in T17
+(commit a55117c, 29 checks, setup +10.2 ps, hold +15.0 ps, IR drop by region 1.32%, 1.31% and 0.93% against 2.0%),
+built on S8's partition, so the two rows also come from different builds. Release 1.0 is not made. The records of
+the closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_backend.rst`.
 
 ## Targets and results
+
+The layout figures below are of the RTL before 24f6a7d, except where the run is P17 or S12. The function figures
+(bench, coverage, mutants) are of 24f6a7d.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,18 +43,20 @@ of the closure work are in `runs/top_closure.rst`, the earlier sign-offs in `run
 | top clock-pin slew | 60 ps at TT | 49.5 ps (T13: 66.9 ps on 8 pins) | T17 |
 | top port skew | 40 ps | pass at SS, TT and FF, clocks 16 of 16 (T13: 56.8 ps at SS) | T17 |
 | partition power, workload | | 78.8 mW, macros 56.4 mW | S10 |
-| descriptors per 1,000 cycles, lowest port / lost | at least 476 / 0 | 476 / 0 | bench `test=workload` |
+| descriptors per 1,000 cycles, lowest port / lost | at least 476 / 0 | 476 / 0 | bench `test=workload` (24f6a7d) |
 | `TOPK_DEPTH` | 6 to 8, planned 8 | 7 | `runs/topk_depth.rst` |
-| mutants caught, partition / top | 26 of 30 | 30 / 28 (29 / 28 by the design's own bench) | S10, T17 |
-| RTL coverage, lines and branches | 90% | partition 95.5% and 96.9%, top 97.2% and 96.6% | S7, T10 |
+| mutants caught, partition / top | 26 of 30 | 30 / 28 (29 / 28 by the design's own bench) | M9, M10 (24f6a7d) |
+| RTL coverage, lines and branches | 90% | partition 96.2% and 97.5%, top 97.7% and 97.4% | M9, M10 (24f6a7d) |
 
 Timing is at the SS corner for setup and FF for hold, with the sign-off's parasitics unless a row says placed.
 Each run is described in `runs/`, and `runs/index.rst` names its commit.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7667cc3: `rtl/` has not changed since, and the runs above are of that RTL. A later
-RTL change needs a reason from a report, a review or a failing test. Coverage runs in CI from the freeze on.
+The RTL was frozen at 7667cc3 and has changed once since, at 24f6a7d, for a defect shown by a failing test: a
+memory BIST during an export walk, or ending just before an epoch end, stopped the merge and the power handshake
+until core reset (`runs/bist_walk.rst`). Only `afg_port`, `afg_export` and `afg_mbist` changed. A later RTL
+change needs a reason from a report, a review or a failing test. Coverage runs in CI from the freeze on.
 
 ## Using it
 
@@ -129,16 +130,19 @@ each on its bad case in `tests/cases/` and requires the failure it looks for.
 Closed:
 - Specification, interface, integration notes and design review table (findings R1 to R11, S1 to S4 and layout
   rows L1 to L7), the outline and cell counts from the routed partition, and the clock tree as built.
-- RTL of both levels at full size, frozen at 7667cc3; the bench's twelve runs pass, and coverage passes at
-  both levels.
-- Mutants: partition 30 of 30 with its own bench of every export beat, top 28 of 30 (S8, T17); the top's two
-  survivors and two of the control draw are proved equivalent in the design review (section "Mutants that no
-  port shows").
-- The partition through scan, clock tree, routing, ECO and GDS: SIGNOFF PASS in S5 to S8 (setup +7.3 ps, hold
+- RTL of both levels at full size, at 24f6a7d (frozen at 7667cc3, changed once for memory BIST during an export
+  walk); the bench's twelve runs pass at both levels, its memory BIST run with the two tests that failed before
+  that change, and coverage passes at both levels (M9, M10).
+- Mutants at 24f6a7d: partition 30 of 30 with its own bench of every export beat, top 28 of 30 (M9, M10); the
+  top's two survivors and two of the control draw are the ones argued equivalent in the design review (section
+  "Mutants that no port shows").
+- The partition at 24f6a7d through GDS and views (P17, outline 125.28 um, 29,784 cells, 57.0%); its sign-off S12
+  was under way at this commit.
+- At the RTL before 24f6a7d, the partition through scan, clock tree, routing, ECO and GDS: SIGNOFF PASS in S5 to S8 (setup +7.3 ps, hold
   +4.3 ps), and with the clock buffer at its pin in S9 and S10; S10 comes from the release build (`make -j2
   signoff` at c077c41 from an empty build folder, run P14) and is the row in `runs/signoff.csv`: setup +5.6 ps,
   hold +5.0 ps, IR 0.29%, 78.8 mW, 28 checks.
-- The top: SIGNOFF PASS in T17 (a55117c, `runs/top_closure.rst`, "The views' clock-to-output arcs, and the
+- At the RTL before 24f6a7d, the top: SIGNOFF PASS in T17 (a55117c, `runs/top_closure.rst`, "The views' clock-to-output arcs, and the
   second ECO: T17"), recorded in `runs/signoff.csv`: slack in func and shift at SS, TT and FF (setup +10.2 ps,
   hold +15.0 ps at FF, +21.7 ps at TT), clocks (port skew and clock-pin slew, open since T6, closed by the ECO's
   clock trims on the routed database; clock-pin slew 49.5 ps against 60), electrical, drc, LVS, routing, IR and
@@ -174,26 +178,18 @@ Closed:
   the arcs alike (worst hold at FF +15.0 ps inside the top, against +11.6 ps out of a partition before).
 
 Open (each item with its figure in `signoff/pending`):
-- Release 1.0 is not made. Its build, one `make -j2 signoff` from an empty build folder at e6ef192 (P15 and T19),
-  was under way at this commit. The partition came out as P14 to the byte and passed its sign-off three times with
-  S10's figures (S11 and twice more on resuming), and its release run, `signoff run signoff/afg_port.toml --release
-  -j 4`, gave SIGNOFF PASS with 29 checks (the record compared). The top (T19) was routed with no violation (the
-  flow's extraction: setup -32.4 ps at SS, hold -8.4 ps at FF before the ECOs). Its first ECO read copy 5's
-  isolation flop at +44.1 ps from the mean clock arrival, over sign-off's 40 ps port skew, since the ECO's trims
-  could only delay a flop; it was stopped in its reroute, the trims now move such a flop to the clock net of an
-  on-time neighbour (3872dad; tried on T19's routed database: +11.0 ps), and the ECO began again at 3872dad. Routed
-  and extracted, the flops that the trims delayed read 14 to 27 ps later than trimmed (copy 7 +36.8 ps); the second
-  ECO now takes those delay buffers off a late flop (2efbe96; tried on T19's ECO database: every copy within -9.3
-  and +19.4 ps) and routed clean: the flow's extraction after it read setup +10.2 ps at SS and hold +15.0 ps at FF,
-  and the isolation flops within -8.2 and +19.3 ps of the mean (a probe session, not sign-off); final and GDS were
-  written at 05:58 and 05:59, and the top's sign-off, started by make, was stopped by hand at the end of the session
-  without figures. The ECO's reroute stops once on DRT-1231 on a pin that it did not touch
-  (`u_sig_fifo.storage[542]_reg/SE`, in both ECO runs) and then routes again after freeing that cell's nets. `make
-  -j2 signoff` in the worktree of main with the same build folder goes on from the last finished stage; since
-  c2c449f the partition's sign-off is not run again while what it reads is unchanged. The last signed-off databases
-  are S10 (partition) and T17 (top, built on S8, with its ECO and final stages run by hand with the Makefile's
-  recipes). `make views`, `make check-views` and the top's release run have not run on the release build (the views'
-  recipes ran by hand on T17).
+- Both levels' sign-off at 24f6a7d. The partition's (S12, `make signoff-port`) and the top's layout on it (T20,
+  `make top-backend` at 02993ce) were under way at this commit, in one build folder from empty; the top's
+  sign-off, the own checks (`make -k checks`), `make views` and `make check-views` follow in `make -j2 signoff`.
+  The top's layout takes about five hours with its two ECOs and its sign-off about three, so they go on in a
+  later session. No ECO script or patch was written for the change: both levels are laid out again from their
+  floorplans.
+- Release 1.0 is not made. The release build at e6ef192 (P15 and T19) was given up with its machine and with the
+  RTL change: its partition passed sign-off (S11) and `signoff run --release`, and its top reached GDS after two
+  ECOs (the flow's extraction: setup +10.2 ps, hold +15.0 ps), without a sign-off (`runs/top_closure.rst`, "The
+  release build resumed").
+- The top's ECO reroute stops once on DRT-1231 on a scan-enable pin that it did not touch (T19: both ECOs), and
+  `flow/lib/eco_route.sh` then frees that cell's nets and routes again, which costs 30 to 50 minutes.
 - Hierarchical against flat timing (`make check-hier-flat`) has not run on a build with the early arcs; on T17's
   top with P13's partition and those views, every class agrees within 1.2 ps. Flat timing, which passes on T17,
   stands guard.
