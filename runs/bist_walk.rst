@@ -98,3 +98,63 @@ eastern partitions. That outline would also have broken the locked die-area goal
 303,962 um2). 3d5be55 fixes the partition's width at 125.28 um (54.0% at this RTL; the floorplan stops over 55%),
 and the top's grid stage now stops at once on a partition pitch that is not a multiple of the strap pitch (on
 P16: ``partition pitch 137.712 um is not a multiple of the strap pitch 6.864 um``).
+
+Partition sign-off S12
+----------------------
+
+P17 (3d5be55) came out of the flow at setup +3.4 ps and hold +1.0 ps (the flow's extraction after the ECO's swap
+round), 29,784 cells at 57.0%. Its sign-off (``make signoff-port``, that is ``signoff run signoff/afg_port.toml -j 6
+--record``, 16:35 to 17:45) ended SIGNOFF FAIL on one check of 28::
+
+    FAIL  clocks       8 of 10 items passed, 604 s
+            fail port_skew/func/SS/core_clk: 0.044773 ns (at most 0.04), exp_valid_reg/CLK at 0.2814, mean 0.2366; 17 of 214 port registers over
+            fail port_skew/func/TT/core_clk: 0.040423 ns (at most 0.04), exp_valid_reg/CLK at 0.2328, mean 0.1923; 3 of 214 port registers over
+
+Every other check passed: slack (setup +3.4 ps, hold +1.0 ps), electrical, drc, LVS, routing, grid, IR, power
+(79.4 mW), gatesim, bench, coverage and mutants, and the die-area goal (28,481 um2 against 28,482). ``--record``
+wrote S12's figures into ``runs/signoff.csv`` although the run failed; the file was restored to S10's row, the last
+that passed.
+
+The registers over the limit are the export output registers (``exp_valid``, ``exp_last``, ``exp_data``) in the
+north band. A probe session on the final database, with sign-off's own arrival procedure, read the same mean
+(236.6 ps over 4,042 registers) and the same +44.8 ps. Their clock comes down the tree through level-8 buffers 40
+to 55 um south of the leaf buffers that the clock stage moves onto their registers, for example::
+
+    clkbuf_5_29_0 (93.2, 152.0) -> clkbuf_8_234_0 (81.4, 167.4) -> clkbuf_9_468__f (74.9, 213.6), 8 registers
+
+The clock stage reads these registers within -18.2 and +24.3 ps of the mean on its placement estimates, global
+route within -24.3 and +44.8 ps (as sign-off). The estimate misses about 20 ps on these long leaf wires, so the
+tree looked balanced where it was not. S10's partition had the same clock script; its port skew was not recorded.
+
+Trials at global route
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each trial rebuilt the clock tree of P17's scan database in a worktree of its own, ran the flow's global route and
+read the port registers against the mean of all registers with sign-off's arrival procedure on the global route's
+parasitics. None is merged.
+
+========================================================  ===================  =========  ===================
+clock stage                                               port registers (ps)  beyond 30  setup / hold (ps)
+========================================================  ===================  =========  ===================
+P17 as built                                              -24.3 to +44.8       70         +25.0 / +11.3
+sink clustering (30 um, 16), leaf buffers moved           -24.2 to +43.5       65         +25.7 / +11.7
+sink clustering (30 um, 16), leaf buffers not moved       -23.0 to +38.1       65         +25.4 / +12.0
+sink clustering (20 um, 12), leaf buffers not moved       -18.6 to +49.1       71         +9.6 / +12.0
+as above but 30 um, 16, and far leaves up a level         -33.7 to +45.1       95         +6.3 / +11.7
+leaf buffers over 40 um from their driver up a level      -24.4 to +42.5       7          -18.9 / +11.6
+north port registers on a branch from the pin (12 leaves  -6.8 to +52.9        24         +25.2 / +6.8
+by x, 5 delay buffers to the tree's estimated mean)
+========================================================  ===================  =========  ===================
+
+Before these, the top's remedy for a late isolation flop was tried on P17's final database in a probe session: a
+port register more than 15 ps after the mean moves to the clock net of the nearest register within 20 um that is
+clocked within 10 ps of the mean. Of 81 such registers, 62 had no such neighbour, since the whole north band is
+late, so it was not pursued.
+
+Setup and hold are the global route's after its repair, at SS and FF. Only the third row would pass, by 1.9 ps,
+which is not a margin that routing keeps. The clustering variants after the first one were tried without a cause
+for expecting them to help, and the last two rows show where a change must act: the long leaf wires (moving far
+leaves up a level leaves 7 registers beyond 30 ps, but costs 44 ps of setup), and a separate branch must keep its
+own leaves short and its delay chain beside the pin buffer (the trial put its head at the port registers' centre,
+at y 160.8 um, 65 um from the pin buffer, and grouped its registers by x only). A dedicated north port branch built
+that way, judged at global route, is the next step; the partition is not signed off at 24f6a7d until then.

@@ -29,7 +29,7 @@ P13    afg_port    478b3b6      GDS, S9 (PASS)  +5.6        0         +5.0      
 P14    afg_port    c077c41      GDS, S10 PASS   +5.6        0         +5.0      0         0 (1)  28,934 / 56.7% (17)
 P15    afg_port    e6ef192      GDS, S11 PASS   +5.6        0         +5.0      0         0 (1)  28,934 / 56.7% (18)
 P16    afg_port    24f6a7d      ECO             +3.6        --        +9.1      0         0      -- (21)
-P17    afg_port    3d5be55      GDS, S12        +3.4        --        +1.0      0         0      29,784 / 57.0% (22)
+P17    afg_port    3d5be55      GDS, S12 FAIL   +3.4        0         +1.0      0         0      29,784 / 57.0% (22)
 T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
                    commit
 T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
@@ -64,9 +64,10 @@ T15    afg_top     68a2ef6      ECO, stopped    -94.4       --        -6.6      
 T16    afg_top     e0e8045      GDS             +9.4        --        -6.2      0         0      -- (2)(15)
 T17    afg_top     a55117c      GDS, sign-off   +10.2       0         +15.0     0         0      37,147 / 77.6% (2)(16)
 T18    afg_top     c077c41      ECO, stopped    -5.9        --        -6.7      0         0      -- (17)(18)
-T19    afg_top     e6ef192,     second ECO,     +10.2       --        +15.0     0         0      -- (18)(20)
-                   2efbe96      final under way
-T20    afg_top     02993ce      under way       --          --        --        --        --     -- (22)
+T19    afg_top     e6ef192,     GDS, given up   +10.2       --        +15.0     0         0      -- (18)(20)
+                   2efbe96
+T20    afg_top     02993ce      placement,      --          --        --        --        --     -- (22)
+                                stopped
 T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        --        --     32,358 (19)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
@@ -144,7 +145,9 @@ T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        
      the first ECO's delay buffers off a flop that reads late on extracted wires, in the second ECO, which began
      again at 04:20. The partition's
      sign-off ran twice more in that build (SIGNOFF PASS, S10's figures), and its release run
-     (``signoff run signoff/afg_port.toml --release -j 4``) gave SIGNOFF PASS with 29 checks.
+     (``signoff run signoff/afg_port.toml --release -j 4``) gave SIGNOFF PASS with 29 checks. T19 reached its
+     final database and GDS; its sign-off was stopped at the end of that session, and its build folder was lost
+     with the machine.
 
 (21) The partition at the mend of memory BIST during an export walk (``bist_walk.rst``), with its width
      rounded up from 54% to 125.712 um. Timing is the flow's extraction after its ECO. The top's grid stage
@@ -153,8 +156,9 @@ T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        
 (22) P17 is P16 with the partition's width fixed at 125.28 um (3d5be55), rebuilt from its floorplan by ``make
      port-backend`` at that commit (the partition's inputs are unchanged at 02993ce). Timing is the flow's
      extraction after the ECO's swap round, and cells and utilization the final stage's. Its sign-off S12 (``make
-     signoff-port``) and the top T20 (``make top-backend`` at 02993ce) were under way at the commit of this row
-     (``bist_walk.rst``).
+     signoff-port``) ended SIGNOFF FAIL on port skew alone (``exp_valid_reg`` 44.8 ps after the mean at SS against
+     40; ``bist_walk.rst``). The top on it, T20 (``make top-backend`` at 02993ce), was stopped by hand at
+     placement, since the partition will change.
 
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan
@@ -172,7 +176,8 @@ Records:
 - ``bench_reset_budget.rst``: the host reset test that used up the signature wait budget.
 - ``top_closure.rst``: T7 to T15, placement regions, clock branches and scan order by group, the grid by region,
   and the views against flat timing.
-- ``bist_walk.rst``: the mend of memory BIST during an export walk, its bench tests, M9 and M10, P16 and P17.
+- ``bist_walk.rst``: the mend of memory BIST during an export walk, its bench tests, M9 and M10, P16 and P17, the
+  partition's sign-off S12 (port skew) and the clock trials at global route.
 
 Function checks (``signoff run ... --only lock,design,bench,mutants``):
 

@@ -11,8 +11,10 @@ profiles and sends signatures on an AXI4-Stream. In all the block is 267,843 cel
 The block is not signed off at its present RTL. At 24f6a7d the partition's export unit was changed so that a
 memory BIST no longer stops the merge and the power handshake (a defect that two new bench tests show,
 `runs/bist_walk.rst`); the top's RTL did not change. The partition has been rebuilt on it (P17, with its outline
-fixed at 125.28 um by 3d5be55), and its sign-off S12 and the top's layout on it (T20) were under way at this
-commit. The last full SIGNOFF PASS of each level, with its row in `runs/signoff.csv` written by `signoff run
+fixed at 125.28 um by 3d5be55), and its sign-off S12 failed on port skew alone: the export output registers stand
+up to 44.8 ps after the mean clock arrival at SS against 40 ps, because the clock tree reaches the north band
+through long leaf wires that its estimates read about 20 ps short. The top's layout on P17 (T20) was stopped at
+placement, since the partition must change again. The last full SIGNOFF PASS of each level, with its row in `runs/signoff.csv` written by `signoff run
 --record`, is of the RTL before that change: the partition in S10 (setup +5.6 ps, hold +5.0 ps) and the top in T17
 (commit a55117c, 29 checks, setup +10.2 ps, hold +15.0 ps, IR drop by region 1.32%, 1.31% and 0.93% against 2.0%),
 built on S8's partition, so the two rows also come from different builds. Release 1.0 is not made. The records of
@@ -25,7 +27,8 @@ The layout figures below are of the RTL before 24f6a7d, except where the run is 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition, routed | setup and hold at SS and FF | setup +5.6 ps, hold +5.0 ps (S8, without the clock pin buffer: +7.3 / +4.3 ps) | S10 (release build) |
+| core clock, partition, routed | setup and hold at SS and FF | setup +5.6 ps, hold +5.0 ps (S8, without the clock pin buffer: +7.3 / +4.3 ps); at 24f6a7d +3.4 / +1.0 ps | S10 (release build); S12 |
+| partition port skew | 40 ps | pass in S10; at 24f6a7d 44.8 ps at SS, 40.4 ps at TT (fail) | S10; S12 |
 | core clock, top, routed | setup and hold at SS and FF | setup +10.2 ps, hold +15.0 ps, both modes, every corner (TT hold +21.7 ps) | T17 |
 | flat timing, top with 8 partitions | setup and hold | setup +7.3 ps (SS), hold +4.3 ps (FF, inside a partition); out of the partitions +14.4 ps | T17, own check |
 | partition cells, placed / routed | about 25,000 | 25,935 / 28,837 (`TOPK_DEPTH` 7) | P9, P12 |
@@ -76,7 +79,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 A stage is redone when the content of its inputs changes, not their dates. `build/` is a link to a folder
 outside the checkout. `.ci/run` took 23 minutes from a clean clone with an empty HOME on the present machine
-(commit ce4cec9, 1,376 s). At 62731d7 it failed in `ci-early`: the top's SDC looked for a view derate
+(commit ce4cec9, 1,376 s), and passed from a clean clone with an empty HOME at 3d5be55 (1,530 s). At 62731d7 it failed in `ci-early`: the top's SDC looked for a view derate
 file that the early check, with no partition built, does not have. 58ddb5d fixes that; on the same clone
 `ci-early`, `ci-floorplan` and `ci-floorplan-top` then passed (13 minutes), and the whole `.ci/run` then passed from a
 clean clone with an empty HOME at baa68cb (2,323 s, beside no other run). With P13 merged and the views
@@ -137,7 +140,7 @@ Closed:
   top's two survivors and two of the control draw are the ones argued equivalent in the design review (section
   "Mutants that no port shows").
 - The partition at 24f6a7d through GDS and views (P17, outline 125.28 um, 29,784 cells, 57.0%); its sign-off S12
-  was under way at this commit.
+  passed 27 of 28 checks (setup +3.4 ps, hold +1.0 ps, 79.4 mW) and failed on port skew (open, below).
 - At the RTL before 24f6a7d, the partition through scan, clock tree, routing, ECO and GDS: SIGNOFF PASS in S5 to S8 (setup +7.3 ps, hold
   +4.3 ps), and with the clock buffer at its pin in S9 and S10; S10 comes from the release build (`make -j2
   signoff` at c077c41 from an empty build folder, run P14) and is the row in `runs/signoff.csv`: setup +5.6 ps,
@@ -178,12 +181,14 @@ Closed:
   the arcs alike (worst hold at FF +15.0 ps inside the top, against +11.6 ps out of a partition before).
 
 Open (each item with its figure in `signoff/pending`):
-- Both levels' sign-off at 24f6a7d. The partition's (S12, `make signoff-port`) and the top's layout on it (T20,
-  `make top-backend` at 02993ce) were under way at this commit, in one build folder from empty; the top's
-  sign-off, the own checks (`make -k checks`), `make views` and `make check-views` follow in `make -j2 signoff`.
-  The top's layout takes about five hours with its two ECOs and its sign-off about three, so they go on in a
-  later session. No ECO script or patch was written for the change: both levels are laid out again from their
-  floorplans.
+- Both levels' sign-off at 24f6a7d. The partition's sign-off S12 fails on port skew (44.8 ps at SS, 40.4 ps at
+  TT, against 40 ps): the export output registers in the north band are clocked through leaf wires 40 to 55 um
+  long, which the clock stage's estimates read about 20 ps short. Six clock-stage trials judged at global route
+  did not close it (`runs/bist_walk.rst`, "Trials at global route"); the next is a branch of its own for the north
+  port registers, from the clock pin's buffer with its delay chain beside it. The top's layout on the partition
+  (T20) was stopped at placement; the top's sign-off, the own checks (`make -k checks`), `make views` and `make
+  check-views` follow in `make -j2 signoff` once the partition passes. No ECO script or patch was written for the
+  change: both levels are laid out again from their floorplans.
 - Release 1.0 is not made. The release build at e6ef192 (P15 and T19) was given up with its machine and with the
   RTL change: its partition passed sign-off (S11) and `signoff run --release`, and its top reached GDS after two
   ECOs (the flow's extraction: setup +10.2 ps, hold +15.0 ps), without a sign-off (`runs/top_closure.rst`, "The
