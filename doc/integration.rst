@@ -10,10 +10,10 @@ the *Interface of the attack fingerprint generator*.
 
 The block is **not released** and is not signed off at its present RTL. The partition's export unit changed at
 24f6a7d so that a memory BIST no longer stops the merge (section Test modes). The partition has been laid out
-again on it (P17), and its sign-off fails on port skew (section Open items). The figures below come from the signed-off databases of the RTL before that change: the partition in S7 to
-S10 (the row in ``runs/signoff.csv`` is S10's, commit c077c41) and the top in T17 (commit a55117c, setup +10.2 ps
-at SS and hold +15.0 ps at FF in both modes, its row in ``runs/signoff.csv``). Every measured figure below names
-its run.
+again on it and signed off (S13), and the top has not yet been laid out on it (section Open items). The figures
+below come from the signed-off databases of the RTL before that change, the partition in S7 to S10 (commit
+c077c41) and the top in T17 (commit a55117c, setup +10.2 ps at SS and hold +15.0 ps at FF in both modes).
+``runs/signoff.csv`` holds S13's row and T17's. Every measured figure below names its run.
 
 Outline and pins
 ----------------
@@ -240,8 +240,7 @@ These parts of the hand-off rest on estimates or on models instead of measuremen
 Open items
 ----------
 
-* Both levels' sign-off at 24f6a7d. The partition's (S12) fails on port skew: its export output registers are
-  clocked up to 44.8 ps after the mean at SS, against 40 ps. The top has not been laid out on it.
+* The top's layout and sign-off at 24f6a7d, on the partition of S13.
 * Release 1.0 is not made. It needs both levels' SIGNOFF PASS from one ``make signoff`` of a clean checkout.
 * Hierarchical against flat timing (the project's own check, 5 ps): with P13's partition and the views of e6ef192
   on T17's top, every class of path between the partitions and the top agrees within 1.2 ps at SS and FF in both

@@ -158,3 +158,58 @@ leaves up a level leaves 7 registers beyond 30 ps, but costs 44 ps of setup), an
 own leaves short and its delay chain beside the pin buffer (the trial put its head at the port registers' centre,
 at y 160.8 um, 65 um from the pin buffer, and grouped its registers by x only). A dedicated north port branch built
 that way, judged at global route, is the next step; the partition is not signed off at 24f6a7d until then.
+
+Export band branch: P18 and S13
+-------------------------------
+
+The last trial, kept in ``flow/afg_port/clock.tcl``, hangs the port registers of the export band (the registers on
+the north ports' paths that stand above the macros, 71 of them) on a branch of their own from the clock pin's
+buffer: a head at their centre, six leaves of up to 12 registers along x, and delay buffers beside the pin buffer
+until the branch's mean is within 10 ps before the tree's at the slow corner. The earlier branch trial had taken all
+139 registers on the north ports' paths, half of them in the middle of the partition, with its head 65 um from the
+pin buffer::
+
+    clock: 71 port registers of the export band on clk_port at (83.6, 220.7) um, 4 idle buffers removed
+    clock: port branch mean 87.0 ps, tree mean 246.3 ps at the slow corner, 0 delay buffers
+    clock: port branch mean 235.5 ps, tree mean 244.0 ps at the slow corner, 7 delay buffers
+
+P18 is the partition rebuilt from its clock stage with it (commit 8189545, ``make port-backend``). Port registers
+against the mean of all registers at SS, read with sign-off's arrival procedure:
+
+=====================  ==================  ==================
+run                    global route        final, extracted
+=====================  ==================  ==================
+P17                    -24.3 to +44.8 ps   +44.8 ps (S12)
+P18                    -23.1 to +19.3 ps   -22.3 to +17.9 ps
+=====================  ==================  ==================
+
+The export registers now capture up to 45 ps earlier than before, so the paths into them took the routed
+database's worst setup (-44.3 ps at SS before the ECO, ``exp_data[24]_reg/D``); the ECO's repair closed it with 12
+resized cells (11 flavour swaps), and after its reroute and swap round the flow's extraction read setup +6.9 ps at
+SS and hold +4.4 ps at FF. The ECO's reroute stopped once on DRT-1231 (``u_engine_ttl.wr_full[84]_reg/SE``, a pin
+that it did not touch) and routed clean on its second attempt. P18 has 29,780 cells at 57.0%.
+
+S13, P18's sign-off (``signoff run signoff/afg_port.toml -j 14 --record``, run by hand rather than through ``make
+signoff-port``, whose recipe runs on 6 threads beside the top; 18:42 to 18:56), gave SIGNOFF PASS with 28 checks,
+and its row replaces S10's in ``runs/signoff.csv``::
+
+    PASS  clocks       10 of 10 items passed, 183 s
+    port_skew/func/SS/core_clk pass 0.02231 ns (at most 0.04), u_export.sending_reg/CLK at 0.2106, mean 0.2329
+    port_skew/func/TT/core_clk pass 0.020001 ns (at most 0.04)
+    port_skew/func/FF/core_clk pass 0.02135 ns (at most 0.04), exp_data[41]_reg/CLK at 0.1425, mean 0.1638
+    SIGNOFF PASS afg_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================  ===============  ===============  ===============
+figure                  S10 (old RTL)    S12 (P17)        S13 (P18)
+======================  ===============  ===============  ===============
+setup at SS             +5.6 ps          +3.4 ps          +6.9 ps
+hold at FF              +5.0 ps          +1.0 ps          +6.4 ps
+port skew at SS         pass             44.8 ps (fail)   22.3 ps
+IR drop VDD, VSS        0.29% (VDD)      pass             0.32%, 0.29%
+power, workload         78.8 mW          79.4 mW          79.5 mW
+cells, routed           28,934           29,784           29,780
+======================  ===============  ===============  ===============
+
+The top has not been laid out on P18 at this record's commit: ``make top-backend`` began from its floorplan at
+19:02, and the session ended before it could finish (about five hours with its two ECOs, then about three for its
+sign-off).

@@ -30,6 +30,7 @@ P14    afg_port    c077c41      GDS, S10 PASS   +5.6        0         +5.0      
 P15    afg_port    e6ef192      GDS, S11 PASS   +5.6        0         +5.0      0         0 (1)  28,934 / 56.7% (18)
 P16    afg_port    24f6a7d      ECO             +3.6        --        +9.1      0         0      -- (21)
 P17    afg_port    3d5be55      GDS, S12 FAIL   +3.4        0         +1.0      0         0      29,784 / 57.0% (22)
+P18    afg_port    8189545      GDS, S13 PASS   +6.9        0         +6.4      0         0      29,780 / 57.0% (23)
 T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
                    commit
 T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
@@ -158,7 +159,12 @@ T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        
      extraction after the ECO's swap round, and cells and utilization the final stage's. Its sign-off S12 (``make
      signoff-port``) ended SIGNOFF FAIL on port skew alone (``exp_valid_reg`` 44.8 ps after the mean at SS against
      40; ``bist_walk.rst``). The top on it, T20 (``make top-backend`` at 02993ce), was stopped by hand at
-     placement, since the partition will change.
+     placement, since the partition had to change.
+
+(23) P17 with the export band's port registers on a branch of their own from the clock pin's buffer (8189545),
+     rebuilt from its clock stage by ``make port-backend``. Timing is S13's (``signoff run
+     signoff/afg_port.toml -j 14 --record``, SIGNOFF PASS, 28 checks, port skew 22.3 ps at SS), recorded in
+     ``runs/signoff.csv`` (``bist_walk.rst``, "Export band branch").
 
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan
@@ -176,8 +182,8 @@ Records:
 - ``bench_reset_budget.rst``: the host reset test that used up the signature wait budget.
 - ``top_closure.rst``: T7 to T15, placement regions, clock branches and scan order by group, the grid by region,
   and the views against flat timing.
-- ``bist_walk.rst``: the mend of memory BIST during an export walk, its bench tests, M9 and M10, P16 and P17, the
-  partition's sign-off S12 (port skew) and the clock trials at global route.
+- ``bist_walk.rst``: the mend of memory BIST during an export walk, its bench tests, M9 and M10, P16 to P18, the
+  partition's sign-offs S12 (port skew) and S13 (PASS), and the clock trials at global route.
 
 Function checks (``signoff run ... --only lock,design,bench,mutants``):
 

@@ -10,42 +10,41 @@ profiles and sends signatures on an AXI4-Stream. In all the block is 267,843 cel
 
 The block is not signed off at its present RTL. At 24f6a7d the partition's export unit was changed so that a
 memory BIST no longer stops the merge and the power handshake (a defect that two new bench tests show,
-`runs/bist_walk.rst`); the top's RTL did not change. The partition has been rebuilt on it (P17, with its outline
-fixed at 125.28 um by 3d5be55), and its sign-off S12 failed on port skew alone: the export output registers stand
-up to 44.8 ps after the mean clock arrival at SS against 40 ps, because the clock tree reaches the north band
-through long leaf wires that its estimates read about 20 ps short. The top's layout on P17 (T20) was stopped at
-placement, since the partition must change again. The last full SIGNOFF PASS of each level, with its row in `runs/signoff.csv` written by `signoff run
---record`, is of the RTL before that change: the partition in S10 (setup +5.6 ps, hold +5.0 ps) and the top in T17
-(commit a55117c, 29 checks, setup +10.2 ps, hold +15.0 ps, IR drop by region 1.32%, 1.31% and 0.93% against 2.0%),
-built on S8's partition, so the two rows also come from different builds. Release 1.0 is not made. The records of
-the closure work are in `runs/top_closure.rst`, the earlier sign-offs in `runs/top_backend.rst`.
+`runs/bist_walk.rst`); the top's RTL did not change. The partition has been rebuilt on it and signed off: S13
+(commit 8189545, `signoff run signoff/afg_port.toml --record`, SIGNOFF PASS, 28 checks, setup +6.9 ps, hold +6.4 ps,
+port skew 22.3 ps), after S12 on the first rebuild had failed port skew (44.8 ps against 40) and the partition's
+clock stage gave the export band's port registers a branch of their own. The top has not been laid out on that
+partition: its last full SIGNOFF PASS is T17 (commit a55117c, 29 checks, setup +10.2 ps, hold +15.0 ps, IR drop by
+region 1.32%, 1.31% and 0.93% against 2.0%), of the RTL before 24f6a7d and built on S8's partition. Release 1.0 is
+not made. The records of the closure work are in `runs/top_closure.rst`, the earlier sign-offs in
+`runs/top_backend.rst`.
 
 ## Targets and results
 
-The layout figures below are of the RTL before 24f6a7d, except where the run is P17 or S12. The function figures
-(bench, coverage, mutants) are of 24f6a7d.
+The partition's layout figures are of 24f6a7d where the run is S12, S13 or P18, the top's are of the RTL before it
+(T17 and earlier). The function figures (bench, coverage, mutants) are of 24f6a7d.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition, routed | setup and hold at SS and FF | setup +5.6 ps, hold +5.0 ps (S8, without the clock pin buffer: +7.3 / +4.3 ps); at 24f6a7d +3.4 / +1.0 ps | S10 (release build); S12 |
-| partition port skew | 40 ps | pass in S10; at 24f6a7d 44.8 ps at SS, 40.4 ps at TT (fail) | S10; S12 |
+| core clock, partition, routed | setup and hold at SS and FF | setup +6.9 ps, hold +6.4 ps (S10, old RTL: +5.6 / +5.0 ps) | S13 |
+| partition port skew | 40 ps | 22.3 ps at SS (S12, before the export band branch: 44.8 ps, fail) | S13 |
 | core clock, top, routed | setup and hold at SS and FF | setup +10.2 ps, hold +15.0 ps, both modes, every corner (TT hold +21.7 ps) | T17 |
 | flat timing, top with 8 partitions | setup and hold | setup +7.3 ps (SS), hold +4.3 ps (FF, inside a partition); out of the partitions +14.4 ps | T17, own check |
-| partition cells, placed / routed | about 25,000 | 25,935 / 28,837 (`TOPK_DEPTH` 7) | P9, P12 |
+| partition cells, placed / routed | about 25,000 | 25,935 / 28,837 (`TOPK_DEPTH` 7); routed at 24f6a7d 29,780 | P9, P12; P18 |
 | top cells, placed / routed | about 16,000 | 32,337 / 37,147 | T10, T17 |
 | all cells, routed | about 216,000 | 267,843 | T17, P12 |
-| partition utilization | 54% | 54.3% placed, 56.6% routed | P9, P12 |
+| partition utilization | 54% | 54.3% placed, 56.6% routed; at 24f6a7d 54.0% synthesized, 57.0% routed (outline fixed at 125.28 um) | P9, P12; P18 |
 | die outline | near 4:1 | 1,110.24 x 273.78 um, 303,961.5 um2 (4.06:1) | T10 |
 | SLVT share by count | at most 25% | partition 16.8%, top 11.0% | T17, P12 |
-| static IR, partition share | 0.4% | 0.29% VDD | S10 (VSS 0.23% in S8) |
+| static IR, partition share | 0.4% | 0.32% VDD, 0.29% VSS | S13 |
 | static IR, top share, grid by region | 2.0%, with 15% margin | VDD_SW 1.32%, VSS 1.31%, VDD_AO 0.93% (34%, 35%, 54% margin) | T17 (as T13) |
-| partition DRC, LVS, routing | no marker beyond a stock block's | pass | S10 |
+| partition DRC, LVS, routing | no marker beyond a stock block's | pass | S13 |
 | top DRC, LVS, routing, grid, placement, macros | | pass | T17 |
 | top electrical | Liberty's slew, capacitance, fanout | pass | T17 (T13: worst slew 309.5 ps against 320) |
 | chip power, workload | | 649.7 mW | T17 |
 | top clock-pin slew | 60 ps at TT | 49.5 ps (T13: 66.9 ps on 8 pins) | T17 |
 | top port skew | 40 ps | pass at SS, TT and FF, clocks 16 of 16 (T13: 56.8 ps at SS) | T17 |
-| partition power, workload | | 78.8 mW, macros 56.4 mW | S10 |
+| partition power, workload | | 79.5 mW (S10: 78.8 mW, macros 56.4 mW) | S13 |
 | descriptors per 1,000 cycles, lowest port / lost | at least 476 / 0 | 476 / 0 | bench `test=workload` (24f6a7d) |
 | `TOPK_DEPTH` | 6 to 8, planned 8 | 7 | `runs/topk_depth.rst` |
 | mutants caught, partition / top | 26 of 30 | 30 / 28 (29 / 28 by the design's own bench) | M9, M10 (24f6a7d) |
@@ -139,11 +138,13 @@ Closed:
 - Mutants at 24f6a7d: partition 30 of 30 with its own bench of every export beat, top 28 of 30 (M9, M10); the
   top's two survivors and two of the control draw are the ones argued equivalent in the design review (section
   "Mutants that no port shows").
-- The partition at 24f6a7d through GDS and views (P17, outline 125.28 um, 29,784 cells, 57.0%); its sign-off S12
-  passed 27 of 28 checks (setup +3.4 ps, hold +1.0 ps, 79.4 mW) and failed on port skew (open, below).
+- The partition at 24f6a7d: SIGNOFF PASS in S13 (P18, commit 8189545, 28 checks, setup +6.9 ps, hold +6.4 ps, port
+  skew 22.3 ps at SS, IR 0.32%, 79.5 mW), its row in `runs/signoff.csv`. Its outline is fixed at 125.28 um
+  (3d5be55), and its export band's port registers hang on a clock branch of their own from the clock pin's buffer
+  (8189545), since S12 on the tree alone failed port skew at 44.8 ps.
 - At the RTL before 24f6a7d, the partition through scan, clock tree, routing, ECO and GDS: SIGNOFF PASS in S5 to S8 (setup +7.3 ps, hold
   +4.3 ps), and with the clock buffer at its pin in S9 and S10; S10 comes from the release build (`make -j2
-  signoff` at c077c41 from an empty build folder, run P14) and is the row in `runs/signoff.csv`: setup +5.6 ps,
+  signoff` at c077c41 from an empty build folder, run P14) and was the row in `runs/signoff.csv` until S13: setup +5.6 ps,
   hold +5.0 ps, IR 0.29%, 78.8 mW, 28 checks.
 - At the RTL before 24f6a7d, the top: SIGNOFF PASS in T17 (a55117c, `runs/top_closure.rst`, "The views' clock-to-output arcs, and the
   second ECO: T17"), recorded in `runs/signoff.csv`: slack in func and shift at SS, TT and FF (setup +10.2 ps,
@@ -181,14 +182,10 @@ Closed:
   the arcs alike (worst hold at FF +15.0 ps inside the top, against +11.6 ps out of a partition before).
 
 Open (each item with its figure in `signoff/pending`):
-- Both levels' sign-off at 24f6a7d. The partition's sign-off S12 fails on port skew (44.8 ps at SS, 40.4 ps at
-  TT, against 40 ps): the export output registers in the north band are clocked through leaf wires 40 to 55 um
-  long, which the clock stage's estimates read about 20 ps short. Six clock-stage trials judged at global route
-  did not close it (`runs/bist_walk.rst`, "Trials at global route"); the next is a branch of its own for the north
-  port registers, from the clock pin's buffer with its delay chain beside it. The top's layout on the partition
-  (T20) was stopped at placement; the top's sign-off, the own checks (`make -k checks`), `make views` and `make
-  check-views` follow in `make -j2 signoff` once the partition passes. No ECO script or patch was written for the
-  change: both levels are laid out again from their floorplans.
+- The top at 24f6a7d. Its RTL did not change, but it must be laid out again on P18 and signed off: `make
+  top-backend` began from its floorplan at 19:02, at the end of the session, and stops with it. The top's sign-off,
+  the own checks (`make -k checks`), `make views` and `make check-views` follow in `make -j2 signoff`. No ECO script
+  or patch was written for the change: both levels are laid out again from their floorplans.
 - Release 1.0 is not made. The release build at e6ef192 (P15 and T19) was given up with its machine and with the
   RTL change: its partition passed sign-off (S11) and `signoff run --release`, and its top reached GDS after two
   ECOs (the flow's extraction: setup +10.2 ps, hold +15.0 ps), without a sign-off (`runs/top_closure.rst`, "The
