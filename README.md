@@ -92,12 +92,12 @@ and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs
 
 | check | what it runs | input | result |
 |---|---|---|---|
-| four-state reset | Icarus, no control output unknown after reset | RTL | pass |
-| power cycle | partition outputs unknown while off, then no always-on register or output unknown | RTL | pass |
+| four-state reset | Icarus, no control output unknown after reset | RTL | pass (24f6a7d) |
+| power cycle | partition outputs unknown while off, then no always-on register or output unknown | RTL | pass (24f6a7d) |
 | clamps | every VDD_SW output into always-on logic passes its clamp | top `final.v` | pass (T17) |
-| scan flush, partition | the four chains | partition `final.v` | pass |
+| scan flush, partition | the four chains | partition `final.v` | pass (P18) |
 | scan flush, chip | all 36 chains through the top and eight partition copies (Verilator) | both `final.v` | pass (T17, P12) |
-| memory BIST, partition | March C- on the eight macros (Icarus) | partition `final.v` | pass |
+| memory BIST, partition | March C- on the eight macros (Icarus) | partition `final.v` | pass (P18) |
 | memory BIST, chip | all 64 macros, each word and bit exercised (Verilator) | both `final.v` | pass (T17, P12) |
 | UPF | every name of `upf/afg_top.upf` against the netlist and the grid | top `synth.v` | pass |
 | power cycle, gate level | the same sequence on the top's final netlist (Icarus, kit models), partitions as RTL | top `final.v` | pass (T17) |
@@ -105,7 +105,7 @@ and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs
 | views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, in `make checks` from c077c41) | T17's top with P13's partition and the views of e6ef192 (script run by hand, hierarchical side against earlier flat tables) | pass: every class within 1.2 ps (with c077c41's views: hold out of the partitions up to 9.1 ps worse with the views); not yet run by `make checks` on a build with these views |
 | levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass (T17, 267,843 cells) |
 | IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` over one extent a level | sign-off outputs | pass (S10, T17) |
-| shift views | the partition's shift views against its func views at SS, TT and FF, within 0.01 ps | partition views | pass (P13's views with the early arcs, 6480af9, run by hand: 326 arcs a corner, largest difference 0.001 ps; P12 views with T13: 0.00064 ps) |
+| shift views | the partition's shift views against its func views at SS, TT and FF, within 0.01 ps | partition views | pass (P18, `make check-shift-views`: 326 arcs a corner, largest difference 0.00092 ps) |
 | floorplan | the partition's macro, pin and halo rules | partition `place.odb` | pass (in CI) |
 | floorplan, top | pin order and sides, partition row and spacing, bump lattice by rail, routing layers, M6 straps joined to M7 | top `final.odb`; in CI the grid on the placed partition's views | pass (T17 final; CI on ce4cec9) |
 
