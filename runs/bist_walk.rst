@@ -210,6 +210,7 @@ power, workload         78.8 mW          79.4 mW          79.5 mW
 cells, routed           28,934           29,784           29,780
 ======================  ===============  ===============  ===============
 
-The top has not been laid out on P18 at this record's commit: ``make top-backend`` began from its floorplan at
-19:02, and the session ended before it could finish (about five hours with its two ECOs, then about three for its
-sign-off).
+The top has not been laid out on P18: ``make top-backend`` (T21) began from its floorplan at 19:01, passed the
+grid stage with every rail connected, and reached its clock stage (setup +3.4 ps at SS, hold +9.5 ps at FF after
+repair); it was stopped by hand in global route at the end of the session. Its layout takes about five hours with
+its two ECOs, and its sign-off about three.

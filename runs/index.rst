@@ -31,6 +31,13 @@ P15    afg_port    e6ef192      GDS, S11 PASS   +5.6        0         +5.0      
 P16    afg_port    24f6a7d      ECO             +3.6        --        +9.1      0         0      -- (21)
 P17    afg_port    3d5be55      GDS, S12 FAIL   +3.4        0         +1.0      0         0      29,784 / 57.0% (22)
 P18    afg_port    8189545      GDS, S13 PASS   +6.9        0         +6.4      0         0      29,780 / 57.0% (23)
+P17a   afg_port    (24)         global route    +25.7       --        +11.7     0         --     -- (24)
+P17b   afg_port    (24)         global route    +25.4       --        +12.0     0         --     -- (24)
+P17c   afg_port    (24)         global route    +9.6        --        +12.0     0         --     -- (24)
+P17d   afg_port    (24)         global route    +6.3        --        +11.7     0         --     -- (24)
+P17e   afg_port    (24)         global route    -18.9       --        +11.6     0         --     -- (24)
+P17f   afg_port    (24)         global route    +25.2       --        +6.8      0         --     -- (24)
+P17g   afg_port    (24)         global route    +25.3       --        +12.0     0         --     -- (24)
 T1     afg_top     before RTL   placement       -273.9      -171.6    --        --        --     34,610 / 77.5% (2)
                    commit
 T2     afg_top     50e1b08      placement       -204.5      -129.7    --        --        --     32,379 / 77.2% (2)
@@ -68,6 +75,8 @@ T18    afg_top     c077c41      ECO, stopped    -5.9        --        -6.7      
 T19    afg_top     e6ef192,     GDS, given up   +10.2       --        +15.0     0         0      -- (18)(20)
                    2efbe96
 T20    afg_top     02993ce      placement,      --          --        --        --        --     -- (22)
+                                stopped
+T21    afg_top     4dcbb3c      global route,   +3.4        --        +9.5      --        --     -- (25)
                                 stopped
 T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        --        --     32,358 (19)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
@@ -165,6 +174,19 @@ T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        
      rebuilt from its clock stage by ``make port-backend``. Timing is S13's (``signoff run
      signoff/afg_port.toml -j 14 --record``, SIGNOFF PASS, 28 checks, port skew 22.3 ps at SS), recorded in
      ``runs/signoff.csv`` (``bist_walk.rst``, "Export band branch").
+
+(24) Clock-stage trials on P17's scan database, each in a worktree of its own, not committed, judged at global
+     route (``bist_walk.rst``, "Trials at global route"): P17a sink clustering with the leaf moves, P17b without
+     them, P17c clustering at 20 um, P17d clustering with far leaves up a level, P17e far leaves up a level, P17f
+     all registers on the north ports' paths on a branch of their own, P17g the export band's port registers on a
+     branch of their own (merged as 8189545, built as P18). Port registers against the mean at global route: +43.5,
+     +38.1, +49.1, +45.1, +42.5, +52.9 and +19.3 ps at the latest (P17 +44.8 ps). Timing is the global route's
+     after its repair, setup at SS and hold at FF.
+
+(25) The top on P18 (``make top-backend`` at 4dcbb3c, build started from its floorplan at 19:01): the grid stage
+     passed with the pitch check of 3d5be55 and every rail connected, placement read -101.8 ps, and the clock
+     stage's repair left setup +3.4 ps at SS and hold +9.5 ps at FF. It was stopped by hand in global route at the
+     end of the session; its clock-stage database was kept in the build folder, outside the repository.
 
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan

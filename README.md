@@ -183,7 +183,8 @@ Closed:
 
 Open (each item with its figure in `signoff/pending`):
 - The top at 24f6a7d. Its RTL did not change, but it must be laid out again on P18 and signed off: `make
-  top-backend` began from its floorplan at 19:02, at the end of the session, and stops with it. The top's sign-off,
+  top-backend` on P18 (T21) reached its clock stage (setup +3.4 ps, hold +9.5 ps) and was stopped in global route
+  at the end of the session. The top's sign-off,
   the own checks (`make -k checks`), `make views` and `make check-views` follow in `make -j2 signoff`. No ECO script
   or patch was written for the change: both levels are laid out again from their floorplans.
 - Release 1.0 is not made. The release build at e6ef192 (P15 and T19) was given up with its machine and with the
