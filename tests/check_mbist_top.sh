@@ -74,9 +74,11 @@ def prepare(path, module, roots):
         words, bits = MACRO[cell]
         macros.append(cell)
         instance = name.rstrip() if name.startswith("\\") else "\\" + name
+        # Each connection ends in a space: the pin parser strips it, and an escaped net name (such as
+        # \u_engine_dstport.topk_we in P18's netlist) runs on to the next white space.
         return (f" mbist_macro_monitor #(.WORDS({words}), .BITS({bits})) {instance}.monitor "
-                f"(.clk({root}), .run(mbist_start), .ce({pins['ce_in']}), .we({pins['we_in']}), "
-                f".addr({pins['addr_in']}), .data({pins['wd_in']}));\n")
+                f"(.clk({root}), .run(mbist_start), .ce({pins['ce_in']} ), .we({pins['we_in']} ), "
+                f".addr({pins['addr_in']} ), .data({pins['wd_in']} ));\n")
 
     result, _ = ideal_clocks(path, module, roots, fail, clock_pin, monitor)
     return result, macros
