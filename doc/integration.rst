@@ -8,17 +8,16 @@ hard block, ``afg_top``, which holds eight instances (``u_port0`` to ``u_port7``
 The design is described in the *Specification of the attack fingerprint generator*, and every port and register in
 the *Interface of the attack fingerprint generator*.
 
-The block is **not released** and is not signed off at its present RTL. The partition's export unit changed at
-24f6a7d so that a memory BIST no longer stops the merge (section Test modes). The partition has been laid out
-again on it and signed off (S13), and the top has not yet been laid out on it (section Open items). The figures
-below come from the signed-off databases of the RTL before that change, the partition in S7 to S10 (commit
-c077c41) and the top in T17 (commit a55117c, setup +10.2 ps at SS and hold +15.0 ps at FF in both modes).
-``runs/signoff.csv`` holds S13's row and T17's. Every measured figure below names its run.
+The block is **not released**. Both levels are signed off at the present RTL, in which the partition's export unit
+changed at 24f6a7d so that a memory BIST no longer stops the merge (section Test modes): the partition in S13 and
+S14 (P18, commit 8189545), the top in T22 (``make -j2 signoff`` at fa001fd, setup +9.0 ps at SS and hold +14.8 ps
+at FF in both modes). ``runs/signoff.csv`` holds S14's row and T22's. Every measured figure below names its run;
+a figure of S7 to S10 or T17 was measured on the RTL before 24f6a7d and not measured again.
 
 Outline and pins
 ----------------
 
-The outline is 1,110.24 x 273.78 um (303,961.5 um2, T17). The eight partitions of 125.28 x 227.34 um stand in one row
+The outline is 1,110.24 x 273.78 um (303,961.5 um2, T22). The eight partitions of 125.28 x 227.34 um stand in one row
 above a 6.21 um south strip, port 0 in the west, 12 um apart, under a 40 um north strip that holds the top logic.
 Signals are routed and pinned on M7 and below. The supply meshes use M8 and M9, and the abstract blocks every layer
 from M1 to M7 over the whole outline, so the chip can route no signal over it.
@@ -86,17 +85,17 @@ M9. The abstract offers VDD_SW, VDD_AO and VSS as pins on M8 and M9 only.
 
 Static drop is held to 3% per rail at 1.25 times the workload power, which is 2.4% at the workload's own power,
 shared as 0.4% in the partition and 2.0% from the bumps to the partition pins. The workload runs every port at
-minimum-size line rate with every macro access on a new word. It draws 649.7 mW for the chip at TT (T17) and 78.8 mW
-for one partition, of which 56.4 mW is in its macros (S7).
+minimum-size line rate with every macro access on a new word. It draws 654.9 mW for the chip at TT (T22) and 79.5 mW
+for one partition (S14); in S7, 56.4 mW of the partition's 78.8 mW was in its macros.
 
 =======================  =============  ===========  ===========  ===========
 drop at workload power   limit          VDD_SW       VSS          VDD_AO
 =======================  =============  ===========  ===========  ===========
-partition (S7)           0.4%           0.29%        0.23%        none
-top (T17)                2.0%           1.32%        1.31%        0.93%
+partition (S14)          0.4%           0.32%        0.29%        none
+top (T22)                2.0%           1.33%        1.32%        0.92%
 =======================  =============  ===========  ===========  ===========
 
-The top's figures are sign-off's drop analysis of T17's routed grid at the bump feed points above; the maps of
+The top's figures are sign-off's drop analysis of T22's routed grid at the bump feed points above; the maps of
 each rail are in ``runs/ir/afg_top`` and among the hand-off views.
 
 Clocks and resets
@@ -240,12 +239,9 @@ These parts of the hand-off rest on estimates or on models instead of measuremen
 Open items
 ----------
 
-* The top's layout and sign-off at 24f6a7d, on the partition of S13.
-* Release 1.0 is not made. It needs both levels' SIGNOFF PASS from one ``make signoff`` of a clean checkout.
-* Hierarchical against flat timing (the project's own check, 5 ps): with P13's partition and the views of e6ef192
-  on T17's top, every class of path between the partitions and the top agrees within 1.2 ps at SS and FF in both
-  modes. The check has not yet run on a build made with these views. Flat timing over both levels passes on T17
-  (setup +7.3 ps at SS, hold +4.3 ps at FF).
-* The top's logic is placed by the global placer alone, and the top is over twice its planned size (37,147 routed
-  cells against about 16,000, T17).
-* ``make views`` and ``make check-views`` have not run on the release build; their recipes ran by hand on T17.
+* Release 1.0 is not made. It needs both levels' SIGNOFF PASS from one ``make signoff`` of a clean checkout; T22
+  and S14 come from one ``make -j2 signoff``, but in a build folder that kept the top's stages up to its clock
+  tree from an earlier run of the same inputs.
+* The top's logic is placed by the global placer alone, and the top is over twice its planned size (37,570 routed
+  cells against about 16,000, T22).
+* ``make views`` and ``make check-views`` have not run on T22 and P18; their recipes ran by hand on T17.

@@ -210,7 +210,110 @@ power, workload         78.8 mW          79.4 mW          79.5 mW
 cells, routed           28,934           29,784           29,780
 ======================  ===============  ===============  ===============
 
-The top has not been laid out on P18: ``make top-backend`` (T21) began from its floorplan at 19:01, passed the
-grid stage with every rail connected, and reached its clock stage (setup +3.4 ps at SS, hold +9.5 ps at FF after
-repair); it was stopped by hand in global route at the end of the session. Its layout takes about five hours with
-its two ECOs, and its sign-off about three.
+The first attempt at the top on P18, ``make top-backend`` (T21) at 4dcbb3c, began from its floorplan at 19:01,
+passed the grid stage with every rail connected, and reached its clock stage (setup +3.4 ps at SS, hold +9.5 ps at
+FF after repair); it was stopped by hand in global route at the end of that session.
+
+The top on P18: T22 and its sign-off
+------------------------------------
+
+T22 is ``make -j2 signoff`` at fa001fd in the same build folder (started 2026-12-26 20:02). The commits after
+4dcbb3c change records and documents only, so the content stamps of T21's stages from synthesis to the clock tree
+still matched and make kept those databases; the run began with the top's global route. Beside it, the
+partition's sign-off ran again through make (S14, ``signoff run signoff/afg_port.toml -j 6 --record``, 20:02 to
+20:24), since S13 had been run by hand and left no stamp: SIGNOFF PASS with 28 checks and S13's figures, so its
+rows in ``runs/signoff.csv`` did not change.
+
+The top's stages, each timed by the flow at SS (setup) and FF (hold); the top's CTS, routes and ECO reroutes on 12
+threads (02993ce):
+
+======================================  ===========  ===========  ==================================================
+stage (time)                            setup        hold         note
+======================================  ===========  ===========  ==================================================
+placement (T21)                         -101.8 ps    --
+clock tree, after repair (T21)          +3.4 ps      +9.5 ps
+global route, after repair (23 min)     +23.7 ps     +11.6 ps     no overflow; 958 hold buffers
+detailed route (34 min)                 -54.4 ps     -13.7 ps     0 violations; the flow's extraction
+first ECO (57 min)                      +5.4 ps      +0.6 ps      after its reroute and swap round
+second ECO (30 min)                     +9.0 ps      +14.8 ps     after its reroute and swap round
+======================================  ===========  ===========  ==================================================
+
+The first ECO put 6 clock buffers on three leaf nets for clock-pin slew, 9 delay buffers at seven of the power
+sequencer's isolation flops (copy 7 read 53.1 ps before the mean clock arrival of 577.6 ps), moved copy 1's flop,
+24.1 ps late, to the clock net of the flop beside it, inserted 14 slew buffers, resized 93 cells and inserted 468
+hold buffers, and rerouted 1,031 nets. Its reroute stopped once on DRT-1231 (``u_share.multiplicand[12]_reg/SI``,
+a pin that the ECO did not touch); ``flow/lib/eco_route.sh`` freed that cell's nets and the second attempt routed
+clean. The second ECO took 4 delay buffers off the isolation flops of copies 3, 6 and 7 (+11.4 to +34.6 ps late
+on the extracted wires), made 16 repairs and rerouted 36 nets without a stop. Final database at 22:33, GDS at
+22:35.
+
+The top's sign-off, from the Makefile's recipe (``signoff run signoff/afg_top.toml -j 12 --record``, 22:36 to
+00:26, beside the own checks below), gave SIGNOFF PASS with 29 checks, and its row in ``runs/signoff.csv``
+replaces T17's. Excerpt of ``build/signoff/afg_top/report.json`` and the run's output::
+
+    slack/setup/func/SS          pass 0.008983 ns, u_share.threshold[2]_reg/QN to u_share.passed[55]_reg/D
+    slack/hold/func/FF           pass 0.014799 ns, g_slice[7].data_q[61]_reg/QN to u_pwr_seq.g_copy[6].u_iso_open/SI
+    slack/hold/func/TT           pass 0.021965 ns, pick[2]_reg/QN to u_merge.match_a[39]_reg/SI
+    clocks/port_skew/func/SS/core_clk  pass 0.023804 ns (at most 0.04), u_pwr_seq.g_copy[1].u_iso_open/CLK
+    clocks/port_skew/func/SS/host_clk  pass 0.048346 ns (at most 0.1), host_rst_n_sync_reg/CLK
+    clocks/slew/func/TT          pass 49.164 ps (at most 60), g_slice[6].data_q[8]_reg/CLK
+    electrical/slew/func/SS      pass 0 pins over; worst _35111_/B 0.2813 ns (at most 0.32)
+    ir/drop/VDD_SW               pass 1.3276 % (at most 2), 9.29 mV at u_port3
+    ir/drop/VSS                  pass 1.319 % (at most 2), 9.23 mV at u_port7
+    ir/drop/VDD_AO               pass 0.92214 % (at most 2), 6.45 mV at clk_trunk
+    power/total                  pass 654.9 mW on the run test=workload, mode func, corner TT
+    levels/afg_port              pass build/signoff/afg_port/report.json says PASS
+    SIGNOFF PASS afg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+======================  ===============  ===============
+figure                  T17 (old RTL)    T22 (P18)
+======================  ===============  ===============
+setup at SS             +10.2 ps         +9.0 ps
+hold at FF              +15.0 ps         +14.8 ps
+port skew, core_clk     pass             23.8 ps at SS
+clock-pin slew at TT    49.5 ps          49.2 ps
+IR VDD_SW, VSS, VDD_AO  1.32, 1.31,      1.33, 1.32,
+                        0.93%            0.92%
+power, workload         649.7 mW         654.9 mW
+top cells, routed       37,147           37,570
+all cells, routed       267,843          275,810
+======================  ===============  ===============
+
+Cells are ``tests/check_levels.py``'s count on the final databases (the partition's 29,780 eight times and the
+top's 37,570).
+
+Own checks on T22
+-----------------
+
+The top's own checks were started by hand beside the top's sign-off, when its final database was written
+(``make -k check-flat-timing check-hier-flat check-clamps check-levels check-floorplan-top check-upf
+check-powercycle-gate check-scan-top check-mbist-top``, 22:38 to 00:13), and ``make check-ir-maps`` after it. Each
+passed and each bad case failed as required, except the chip's memory BIST, which stopped in Verilator's compile::
+
+    %Error: build/checks/mbist_top/sim/port.v:120152:14: syntax error, unexpected ','
+      .ce(net3075), .we(\u_engine_dstport.topk_we), .addr({net3221,
+
+P18's netlist names the write enable of one macro by an escaped identifier, which runs on to the next white
+space, and the check wrote each monitor connection without one, since its pin parser strips it. The check now
+ends each connection with a space (``tests/check_mbist_top.sh``); the chip's BIST then passed, and both stuck-bit
+cases failed with ``MBIST FAIL: mbist_fail = 1``. The partition's own checks (four-state, power cycle, scan,
+memory BIST, shift views) passed on P18 before (ce051a7); the partition has not changed since.
+
+=============================  ============================================================================
+check                          result on T22 and P18
+=============================  ============================================================================
+flat timing                    pass: func setup +6.9 ps at SS, hold +6.4 ps at FF (inside a partition);
+                               into the partitions +14.8 / +37.8 ps, out of them +51.1 / +16.1 ps; shift
+                               alike
+views against flat             pass: every class of every partition bus within 3.3 ps (largest: setup into
+                               ``u_port2/port_rst`` at FF); hold out of the partitions within 0.8 ps
+clamps, levels, floorplan,     pass (levels: SLVT 14.8% partition, 11.1% top, 275,810 cells)
+UPF, power cycle (gate level)
+scan flush, chip               pass
+memory BIST, chip              pass after the check's mend above
+IR maps                        pass, drawn into ``runs/ir`` from S14 and T22
+=============================  ============================================================================
+
+The views against flat timing had not run through ``make`` on a build whose views carry the early arcs; on T22
+they did, so that item is closed. ``make -k checks``, which ``make -j2 signoff`` runs last, began after the top's
+sign-off at 00:26 and was still running when this record was written.

@@ -78,6 +78,7 @@ T20    afg_top     02993ce      placement,      --          --        --        
                                 stopped
 T21    afg_top     4dcbb3c      global route,   +3.4        --        +9.5      --        --     -- (25)
                                 stopped
+T22    afg_top     fa001fd      GDS, sign-off   +9.0        0         +14.8     0         0      37,570 / 77.6% (2)(26)
 T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        --        --     32,358 (19)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
@@ -188,6 +189,13 @@ T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        
      stage's repair left setup +3.4 ps at SS and hold +9.5 ps at FF. It was stopped by hand in global route at the
      end of the session; its clock-stage database was kept in the build folder, outside the repository.
 
+(26) The top on P18 from T21's clock-stage database (``make -j2 signoff`` at fa001fd, whose layout inputs equal
+     4dcbb3c's, so the content stamps kept T21's stages): global route, detailed route, the two ECOs and GDS in
+     2 hours 33 minutes on 12 threads. Timing is its sign-off's (``signoff run signoff/afg_top.toml -j 12
+     --record``, SIGNOFF PASS, 29 checks), recorded in ``runs/signoff.csv``; cells are the final database's, and
+     utilization counts the partitions as macros. Beside it, the partition's sign-off S14 (through make, on P18)
+     gave SIGNOFF PASS with S13's figures (``bist_walk.rst``, "The top on P18: T22 and its sign-off").
+
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan
     stage (DPL-0036). T8 stopped in global placement on RSZ-2002.
@@ -205,7 +213,8 @@ Records:
 - ``top_closure.rst``: T7 to T15, placement regions, clock branches and scan order by group, the grid by region,
   and the views against flat timing.
 - ``bist_walk.rst``: the mend of memory BIST during an export walk, its bench tests, M9 and M10, P16 to P18, the
-  partition's sign-offs S12 (port skew) and S13 (PASS), and the clock trials at global route.
+  partition's sign-offs S12 (port skew), S13 and S14 (PASS), the clock trials at global route, and the top on
+  P18 (T22, SIGNOFF PASS) with its own checks.
 
 Function checks (``signoff run ... --only lock,design,bench,mutants``):
 

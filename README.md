@@ -4,46 +4,43 @@ The attack fingerprint generator of a 3.2 Tb/s DDoS scrubbing ASIC, in ASAP7 at 
 partitions (`afg_port`, on the switched rail VDD_SW) count the header descriptors of one 400 Gb/s port each in
 histograms and top-k tables held in eight SRAM macros. The always-on top level (`afg_top`, on VDD_AO) merges the
 eight ports' tables once an epoch, tests each value's share of a destination's traffic against the host's
-profiles and sends signatures on an AXI4-Stream. In all the block is 267,843 cells as routed (T17, P12) and 64 macros.
+profiles and sends signatures on an AXI4-Stream. In all the block is 275,810 cells as routed (T22, P18) and 64 macros.
 
-![Routed top level: eight partitions with their macros along the south edge, the top's cells by unit over ports 3 and 4 and down the channel between them, and the clock trunk (T17)](runs/afg_top_layout.png)
+![Routed top level: eight partitions with their macros along the south edge, the top's cells by unit over ports 3 and 4 and down the channel between them, and the clock trunk (T22)](runs/afg_top_layout.png)
 
-The block is not signed off at its present RTL. At 24f6a7d the partition's export unit was changed so that a
-memory BIST no longer stops the merge and the power handshake (a defect that two new bench tests show,
-`runs/bist_walk.rst`); the top's RTL did not change. The partition has been rebuilt on it and signed off: S13
-(commit 8189545, `signoff run signoff/afg_port.toml --record`, SIGNOFF PASS, 28 checks, setup +6.9 ps, hold +6.4 ps,
-port skew 22.3 ps), after S12 on the first rebuild had failed port skew (44.8 ps against 40) and the partition's
-clock stage gave the export band's port registers a branch of their own. The top has not been laid out on that
-partition: its last full SIGNOFF PASS is T17 (commit a55117c, 29 checks, setup +10.2 ps, hold +15.0 ps, IR drop by
-region 1.32%, 1.31% and 0.93% against 2.0%), of the RTL before 24f6a7d and built on S8's partition. Release 1.0 is
-not made. The records of the closure work are in `runs/top_closure.rst`, the earlier sign-offs in
-`runs/top_backend.rst`.
+Both levels are signed off at the present RTL (24f6a7d, where the partition's export unit was changed so that a
+memory BIST no longer stops the merge and the power handshake; `runs/bist_walk.rst`). The partition (P18):
+SIGNOFF PASS in S13 and again in S14 (28 checks, setup +6.9 ps, hold +6.4 ps, port skew 22.3 ps). The top on it
+(T22, `make -j2 signoff` at fa001fd): SIGNOFF PASS with 29 checks, setup +9.0 ps, hold +14.8 ps, port skew 23.8 ps,
+IR drop by region 1.33%, 1.32% and 0.92% against 2.0%, 654.9 mW. Both rows are in `runs/signoff.csv`. Release 1.0
+is not made, and the hand-off views were last built on T17 (see "Closed and open"). The records of the closure
+work are in `runs/top_closure.rst` and `runs/bist_walk.rst`, the earlier sign-offs in `runs/top_backend.rst`.
 
 ## Targets and results
 
-The partition's layout figures are of 24f6a7d where the run is S12, S13 or P18, the top's are of the RTL before it
-(T17 and earlier). The function figures (bench, coverage, mutants) are of 24f6a7d.
+The layout figures are of 24f6a7d where the run is S12 to S14, P18 or T22, and of the RTL before it otherwise (T17
+and earlier). The function figures (bench, coverage, mutants) are of 24f6a7d.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition, routed | setup and hold at SS and FF | setup +6.9 ps, hold +6.4 ps (S10, old RTL: +5.6 / +5.0 ps) | S13 |
 | partition port skew | 40 ps | 22.3 ps at SS (S12, before the export band branch: 44.8 ps, fail) | S13 |
-| core clock, top, routed | setup and hold at SS and FF | setup +10.2 ps, hold +15.0 ps, both modes, every corner (TT hold +21.7 ps) | T17 |
-| flat timing, top with 8 partitions | setup and hold | setup +7.3 ps (SS), hold +4.3 ps (FF, inside a partition); out of the partitions +14.4 ps | T17, own check |
+| core clock, top, routed | setup and hold at SS and FF | setup +9.0 ps, hold +14.8 ps, both modes, every corner (TT hold +22.0 ps; T17: +10.2 / +15.0 ps) | T22 |
+| flat timing, top with 8 partitions | setup and hold | setup +6.9 ps (SS), hold +6.4 ps (FF, inside a partition); out of the partitions +16.1 ps | T22, own check |
 | partition cells, placed / routed | about 25,000 | 25,935 / 28,837 (`TOPK_DEPTH` 7); routed at 24f6a7d 29,780 | P9, P12; P18 |
-| top cells, placed / routed | about 16,000 | 32,337 / 37,147 | T10, T17 |
-| all cells, routed | about 216,000 | 267,843 | T17, P12 |
+| top cells, placed / routed | about 16,000 | 32,337 / 37,147; routed at 24f6a7d 37,570 | T10, T17; T22 |
+| all cells, routed | about 216,000 | 275,810 (T17 and P12: 267,843) | T22, P18 |
 | partition utilization | 54% | 54.3% placed, 56.6% routed; at 24f6a7d 54.0% synthesized, 57.0% routed (outline fixed at 125.28 um) | P9, P12; P18 |
 | die outline | near 4:1 | 1,110.24 x 273.78 um, 303,961.5 um2 (4.06:1) | T10 |
-| SLVT share by count | at most 25% | partition 16.8%, top 11.0% | T17, P12 |
+| SLVT share by count | at most 25% | partition 14.8%, top 11.1% | T22, P18 |
 | static IR, partition share | 0.4% | 0.32% VDD, 0.29% VSS | S13 |
-| static IR, top share, grid by region | 2.0%, with 15% margin | VDD_SW 1.32%, VSS 1.31%, VDD_AO 0.93% (34%, 35%, 54% margin) | T17 (as T13) |
+| static IR, top share, grid by region | 2.0%, with 15% margin | VDD_SW 1.33%, VSS 1.32%, VDD_AO 0.92% (34%, 34%, 54% margin) | T22 |
 | partition DRC, LVS, routing | no marker beyond a stock block's | pass | S13 |
-| top DRC, LVS, routing, grid, placement, macros | | pass | T17 |
-| top electrical | Liberty's slew, capacitance, fanout | pass | T17 (T13: worst slew 309.5 ps against 320) |
-| chip power, workload | | 649.7 mW | T17 |
-| top clock-pin slew | 60 ps at TT | 49.5 ps (T13: 66.9 ps on 8 pins) | T17 |
-| top port skew | 40 ps | pass at SS, TT and FF, clocks 16 of 16 (T13: 56.8 ps at SS) | T17 |
+| top DRC, LVS, routing, grid, placement, macros | | pass | T22 |
+| top electrical | Liberty's slew, capacitance, fanout | pass, worst slew 281.3 ps against 320 | T22 |
+| chip power, workload | | 654.9 mW (T17: 649.7 mW) | T22 |
+| top clock-pin slew | 60 ps at TT | 49.2 ps (T13: 66.9 ps on 8 pins) | T22 |
+| top port skew | 40 ps | 23.8 ps at SS, 22.3 at TT, 21.9 at FF; clocks 16 of 16 (T13: 56.8 ps at SS) | T22 |
 | partition power, workload | | 79.5 mW (S10: 78.8 mW, macros 56.4 mW) | S13 |
 | descriptors per 1,000 cycles, lowest port / lost | at least 476 / 0 | 476 / 0 | bench `test=workload` (24f6a7d) |
 | `TOPK_DEPTH` | 6 to 8, planned 8 | 7 | `runs/topk_depth.rst` |
@@ -86,7 +83,8 @@ rewritten, it passed again from a clean clone with an empty HOME at 7b781b1 (2,0
 partition ECO and sign-off), and with the views' early arcs at 97576b6 (2,449 s) and 007e4d0 (2,549 s), each beside
 the release build's partition stages. On the present machine, from an empty build folder, the partition took 56 minutes to GDS
 and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs took 27 minutes (S7, -j 4) and
-84 minutes (T10, -j 8, beside another layout run).
+84 minutes (T10, -j 8, beside another layout run). With the top's routes on 12 threads, T22 took 2 hours 33
+minutes from the top's clock-stage database to GDS, and the top's sign-off 110 minutes (-j 12, beside the own checks).
 
 ## Own checks
 
@@ -94,23 +92,25 @@ and views (P12) and the top 100 minutes (T10), on 4 and 8 threads; the sign-offs
 |---|---|---|---|
 | four-state reset | Icarus, no control output unknown after reset | RTL | pass (24f6a7d) |
 | power cycle | partition outputs unknown while off, then no always-on register or output unknown | RTL | pass (24f6a7d) |
-| clamps | every VDD_SW output into always-on logic passes its clamp | top `final.v` | pass (T17) |
+| clamps | every VDD_SW output into always-on logic passes its clamp | top `final.v` | pass (T22) |
 | scan flush, partition | the four chains | partition `final.v` | pass (P18) |
-| scan flush, chip | all 36 chains through the top and eight partition copies (Verilator) | both `final.v` | pass (T17, P12) |
+| scan flush, chip | all 36 chains through the top and eight partition copies (Verilator) | both `final.v` | pass (T22, P18) |
 | memory BIST, partition | March C- on the eight macros (Icarus) | partition `final.v` | pass (P18) |
-| memory BIST, chip | all 64 macros, each word and bit exercised (Verilator) | both `final.v` | pass (T17, P12) |
+| memory BIST, chip | all 64 macros, each word and bit exercised (Verilator) | both `final.v` | pass (T22, P18), after a mend of the check: it wrote P18's escaped net names without the space that ends them, and Verilator's compile stopped |
 | UPF | every name of `upf/afg_top.upf` against the netlist and the grid | top `synth.v` | pass |
-| power cycle, gate level | the same sequence on the top's final netlist (Icarus, kit models), partitions as RTL | top `final.v` | pass (T17) |
-| flat timing | `sta` on both netlists and SPEFs, func and shift at SS and FF | both `final.v` | pass (T17): setup +7.3 ps at SS, hold +4.3 ps at FF (inside a partition), out of the partitions +14.4 ps; both modes (T16: fail, hold -6.2 ps) |
-| views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, in `make checks` from c077c41) | T17's top with P13's partition and the views of e6ef192 (script run by hand, hierarchical side against earlier flat tables) | pass: every class within 1.2 ps (with c077c41's views: hold out of the partitions up to 9.1 ps worse with the views); not yet run by `make checks` on a build with these views |
-| levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass (T17, 267,843 cells) |
-| IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` over one extent a level | sign-off outputs | pass (S10, T17) |
+| power cycle, gate level | the same sequence on the top's final netlist (Icarus, kit models), partitions as RTL | top `final.v` | pass (T22) |
+| flat timing | `sta` on both netlists and SPEFs, func and shift at SS and FF | both `final.v` | pass (T22): setup +6.9 ps at SS, hold +6.4 ps at FF (inside a partition), out of the partitions +16.1 ps; both modes (T16: fail, hold -6.2 ps) |
+| views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, in `make checks` from c077c41) | T22's top with P18's views | pass: every class within 3.3 ps, hold out of the partitions within 0.8 ps (with c077c41's views, before the early arcs: up to 9.1 ps worse with the views) |
+| levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass (T22 and P18, 275,810 cells) |
+| IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` over one extent a level | sign-off outputs | pass (S14, T22) |
 | shift views | the partition's shift views against its func views at SS, TT and FF, within 0.01 ps | partition views | pass (P18, `make check-shift-views`: 326 arcs a corner, largest difference 0.00092 ps) |
 | floorplan | the partition's macro, pin and halo rules | partition `place.odb` | pass (in CI) |
-| floorplan, top | pin order and sides, partition row and spacing, bump lattice by rail, routing layers, M6 straps joined to M7 | top `final.odb`; in CI the grid on the placed partition's views | pass (T17 final; CI on ce4cec9) |
+| floorplan, top | pin order and sides, partition row and spacing, bump lattice by rail, routing layers, M6 straps joined to M7 | top `final.odb`; in CI the grid on the placed partition's views | pass (T22 final; CI on ce4cec9) |
 
 Each check fails on a missing tool or file, a crash, a time-out or a missing result line, and `make checks` runs
-each on its bad case in `tests/cases/` and requires the failure it looks for.
+each on its bad case in `tests/cases/` and requires the failure it looks for. On T22 the top's checks ran by hand
+with `make -k` and their targets beside the top's sign-off, the partition's on P18 before it; `make -k checks`,
+the last step of `make -j2 signoff`, follows in the same build.
 
 ## Layout of the repository
 
@@ -139,13 +139,20 @@ Closed:
   top's two survivors and two of the control draw are the ones argued equivalent in the design review (section
   "Mutants that no port shows").
 - The partition at 24f6a7d: SIGNOFF PASS in S13 (P18, commit 8189545, 28 checks, setup +6.9 ps, hold +6.4 ps, port
-  skew 22.3 ps at SS, IR 0.32%, 79.5 mW), its row in `runs/signoff.csv`. Its outline is fixed at 125.28 um
+  skew 22.3 ps at SS, IR 0.32%, 79.5 mW), and again through `make -j2 signoff` at fa001fd (S14, the same figures),
+  its row in `runs/signoff.csv`. Its outline is fixed at 125.28 um
   (3d5be55), and its export band's port registers hang on a clock branch of their own from the clock pin's buffer
   (8189545), since S12 on the tree alone failed port skew at 44.8 ps.
 - At the RTL before 24f6a7d, the partition through scan, clock tree, routing, ECO and GDS: SIGNOFF PASS in S5 to S8 (setup +7.3 ps, hold
   +4.3 ps), and with the clock buffer at its pin in S9 and S10; S10 comes from the release build (`make -j2
   signoff` at c077c41 from an empty build folder, run P14) and was the row in `runs/signoff.csv` until S13: setup +5.6 ps,
   hold +5.0 ps, IR 0.29%, 78.8 mW, 28 checks.
+- The top at 24f6a7d, on P18: SIGNOFF PASS in T22 (`make -j2 signoff` at fa001fd, the top's layout from T21's
+  clock-stage database on, `runs/bist_walk.rst`, "The top on P18: T22 and its sign-off"), recorded in
+  `runs/signoff.csv`: 29 checks, setup +9.0 ps at SS, hold +14.8 ps at FF (+22.0 ps at TT), port skew 23.8 ps,
+  clock-pin slew 49.2 ps, IR drop 1.33%, 1.32% and 0.92%, 654.9 mW, 37,570 top cells. Its own checks pass (flat
+  timing setup +6.9 ps, hold +6.4 ps; views against flat timing within 3.3 ps on every class), run by hand with
+  `make -k` beside the sign-off.
 - At the RTL before 24f6a7d, the top: SIGNOFF PASS in T17 (a55117c, `runs/top_closure.rst`, "The views' clock-to-output arcs, and the
   second ECO: T17"), recorded in `runs/signoff.csv`: slack in func and shift at SS, TT and FF (setup +10.2 ps,
   hold +15.0 ps at FF, +21.7 ps at TT), clocks (port skew and clock-pin slew, open since T6, closed by the ECO's
@@ -157,15 +164,15 @@ Closed:
   than flat. Each arc now has an early twin, conditioned on the clock pin, whose tables give the partition's
   earliest path under the top's 0.95 derate (e6ef192, record section "Early clock-to-output arcs"); one early
   derate per view before it (T17, c077c41) left hold out of the partitions up to 9.1 ps pessimistic.
-- Flat timing (own check) passes on T17 in both modes: setup +7.3 ps at SS, hold +4.3 ps at FF (inside a
-  partition), +14.4 ps out of the partitions.
+- Flat timing (own check) passes on T22 in both modes: setup +6.9 ps at SS, hold +6.4 ps at FF (inside a
+  partition), +16.1 ps out of the partitions (T17: +7.3, +4.3 and +14.4 ps).
 - The grid by region (VDD_SW and VSS over the partitions, VDD_AO and VSS over the strips and channels, a
   21-column bump lattice): signed off in T10 and again in T13 at 1.32%, 1.31% and 0.93% drop against the top's
-  2.0% share, with drc, grid, LVS and routing passing, and in T17 at the same figures; the IR maps of T17 are in `runs/ir`.
+  2.0% share, with drc, grid, LVS and routing passing, and in T17 and T22 at the same figures to within 0.01 point; the IR maps of S14 and T22 are in `runs/ir`.
 - The tree builder no longer moves or clones the top's branch heads (T12 on), and the sequencer's copies are
   placed by their loads: port skew fell from 183.6 ps (T11) to 56.8 ps (T13).
 - The top's floorplan check, the partition's shift views against its func views (`make check-shift-views`), the
-  hold buffers by class (`make report-hold-classes`, 2,326 in T13 against 2,898 in T10), the layout picture (T17), and
+  hold buffers by class (`make report-hold-classes`, 2,326 in T13 against 2,898 in T10), the layout picture (T22), and
   the UPF and own checks listed above. The hand-off views and their read-backs were last built on T17's databases, with
   the recipes of `make views` and `make check-views` run by hand at a265f9a (branch `views`, merged 3dd1714): every
   view written, every read-back passing (the Liberty models within 43.5 ps of flat timing against the 80 ps
@@ -178,27 +185,24 @@ Closed:
   views, now agrees within 1.0 ps, as do hold into them and setup out of them. P13 (the clock buffer at the
   partition's pin, sign-off S9 PASS) is merged, since without it the top's clock gate drives the partition's
   clock wire as a lump that no view setting matches. With the early arcs (e6ef192), hold out of the partitions
-  agrees within 1.2 ps too, and `tests/compare_hier_flat.sh` passes on that pair; `signoff run --only slack` reads
+  agrees within 1.2 ps too, and `tests/compare_hier_flat.sh` passes on that pair, and on T22 with P18's views
+  (`make check-hier-flat`: every class within 3.3 ps); `signoff run --only slack` reads
   the arcs alike (worst hold at FF +15.0 ps inside the top, against +11.6 ps out of a partition before).
 
 Open (each item with its figure in `signoff/pending`):
-- The top at 24f6a7d. Its RTL did not change, but it must be laid out again on P18 and signed off: `make
-  top-backend` on P18 (T21) reached its clock stage (setup +3.4 ps, hold +9.5 ps) and was stopped in global route
-  at the end of the session. The top's sign-off,
-  the own checks (`make -k checks`), `make views` and `make check-views` follow in `make -j2 signoff`. No ECO script
-  or patch was written for the change: both levels are laid out again from their floorplans.
+- The hand-off views (`make views`, `make check-views`) were last built on T17's databases; they have not been
+  built on T22 and P18, and `make -j2 signoff` does not build them. No ECO script or patch was written for the
+  change of 24f6a7d: both levels were laid out again from their floorplans.
 - Release 1.0 is not made. The release build at e6ef192 (P15 and T19) was given up with its machine and with the
   RTL change: its partition passed sign-off (S11) and `signoff run --release`, and its top reached GDS after two
   ECOs (the flow's extraction: setup +10.2 ps, hold +15.0 ps), without a sign-off (`runs/top_closure.rst`, "The
   release build resumed").
-- The top's ECO reroute stops once on DRT-1231 on a scan-enable pin that it did not touch (T19: both ECOs), and
-  `flow/lib/eco_route.sh` then frees that cell's nets and routes again, which costs 30 to 50 minutes.
-- Hierarchical against flat timing (`make check-hier-flat`) has not run on a build with the early arcs; on T17's
-  top with P13's partition and those views, every class agrees within 1.2 ps. Flat timing, which passes on T17,
-  stands guard.
+- The top's ECO reroute stops once on DRT-1231 on a scan pin that it did not touch (T19: both ECOs; T22: the
+  first, on a scan input), and `flow/lib/eco_route.sh` then frees that cell's nets and routes again, which costs
+  25 to 50 minutes.
 - Placement does not follow the floorplan (class 1 of the closure work): the slices' registers stand up to 305 um
   from their partitions, so an isolation flop cannot sit both with its clamps and with its partition's branch.
   Placement regions over-packed the centre in every trial (T7). Moving the slices over their partitions by script
   after placement (branch `slices`) took setup at placement from -71.5 ps to -189.9 ps, since the central merge
   reads every slice's data from up to 450 um; a register stage between slice and merge would be an RTL change.
-- The top is over twice its planned size (37,147 routed cells against 16,000), and the chip 24% over its 216,000.
+- The top is over twice its planned size (37,570 routed cells against 16,000 in T22), and the chip 28% over its 216,000.
