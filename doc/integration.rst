@@ -182,9 +182,9 @@ Hand-off views
 ``make views`` writes the views into ``build/views`` from the final databases of both levels and from the sign-off
 runs' parasitics and drop results, so it needs ``make signoff`` first. ``make check-views`` reads the GDS, LEF, pin
 table and Liberty models back with tools that did not write them, and then a damaged copy of each, which must fail.
-Their recipes were last run on T17's databases, by hand outside ``make`` (whose stamps would have built the top
-again): every view was written and read back, and each damaged copy failed as expected (30 minutes in all, the
-flat sessions of the Liberty check about 6 minutes a corner). The shift models read the partition's shift views.
+On T22 and P18 (``make -j3 views`` and ``make check-views`` at f143cd2, 15 minutes) every view was written and read
+back, the Liberty models within 41.5 ps of flat timing, and each damaged copy failed as expected. The shift models
+read the partition's shift views.
 
 ==============  ======================================  ===================  ==================================
 view            files                                   modes, corners       read back by ``make check-views``
@@ -244,4 +244,3 @@ Open items
   tree from an earlier run of the same inputs.
 * The top's logic is placed by the global placer alone, and the top is over twice its planned size (37,570 routed
   cells against about 16,000, T22).
-* ``make views`` and ``make check-views`` have not run on T22 and P18; their recipes ran by hand on T17.

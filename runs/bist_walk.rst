@@ -317,3 +317,18 @@ IR maps                        pass, drawn into ``runs/ir`` from S14 and T22
 The views against flat timing had not run through ``make`` on a build whose views carry the early arcs; on T22
 they did, so that item is closed. ``make -k checks``, which ``make -j2 signoff`` runs last, began after the top's
 sign-off at 00:26 and was still running when this record was written.
+
+Hand-off views on T22
+---------------------
+
+``make -j3 views`` and then ``make check-views`` at f143cd2 (00:28 to 00:43, beside ``make -k checks``) wrote
+every view from T22's and P18's final databases and the sign-off runs' parasitics and drop results, read the GDS,
+LEF, pin order and Liberty models back, and failed each damaged copy as required::
+
+    views PASS: gds, lef, pins read back
+    views_liberty PASS: func at SS, 16 port paths, worst difference 41.5 ps, tolerance 80 ps
+    views_liberty PASS: shift at SS, 12 port paths, worst difference 41.2 ps, tolerance 80 ps
+    views_liberty PASS: func at FF, 16 port paths, worst difference 23.6 ps, tolerance 80 ps
+    views_liberty PASS: 6 models, logs in build/checks/views_liberty
+
+On T17 the largest difference was 43.5 ps (``top_closure.rst``, "Hand-off views on T17").

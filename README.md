@@ -12,8 +12,9 @@ Both levels are signed off at the present RTL (24f6a7d, where the partition's ex
 memory BIST no longer stops the merge and the power handshake; `runs/bist_walk.rst`). The partition (P18):
 SIGNOFF PASS in S13 and again in S14 (28 checks, setup +6.9 ps, hold +6.4 ps, port skew 22.3 ps). The top on it
 (T22, `make -j2 signoff` at fa001fd): SIGNOFF PASS with 29 checks, setup +9.0 ps, hold +14.8 ps, port skew 23.8 ps,
-IR drop by region 1.33%, 1.32% and 0.92% against 2.0%, 654.9 mW. Both rows are in `runs/signoff.csv`. Release 1.0
-is not made, and the hand-off views were last built on T17 (see "Closed and open"). The records of the closure
+IR drop by region 1.33%, 1.32% and 0.92% against 2.0%, 654.9 mW. Both rows are in `runs/signoff.csv`. The hand-off
+views are built on T22 and P18 and read back (`make views`, `make check-views`). Release 1.0 is not made (see
+"Closed and open"). The records of the closure
 work are in `runs/top_closure.rst` and `runs/bist_walk.rst`, the earlier sign-offs in `runs/top_backend.rst`.
 
 ## Targets and results
@@ -173,10 +174,10 @@ Closed:
   placed by their loads: port skew fell from 183.6 ps (T11) to 56.8 ps (T13).
 - The top's floorplan check, the partition's shift views against its func views (`make check-shift-views`), the
   hold buffers by class (`make report-hold-classes`, 2,326 in T13 against 2,898 in T10), the layout picture (T22), and
-  the UPF and own checks listed above. The hand-off views and their read-backs were last built on T17's databases, with
-  the recipes of `make views` and `make check-views` run by hand at a265f9a (branch `views`, merged 3dd1714): every
-  view written, every read-back passing (the Liberty models within 43.5 ps of flat timing against the 80 ps
-  allowed), each damaged copy failing (`runs/top_closure.rst`, "Hand-off views on T17").
+  the UPF and own checks listed above. The hand-off views on T22 and P18: `make -j3 views` and `make check-views`
+  at f143cd2 (15 minutes): every view written, every read-back passing (the Liberty models within 41.5 ps of flat
+  timing against the 80 ps allowed), each damaged copy failing (`runs/bist_walk.rst`, "Hand-off views on T22"; on
+  T17 they were built by hand, `runs/top_closure.rst`, "Hand-off views on T17").
 
 - The views against flat timing, on T17's top with P13's partition: the views' input checks are tables over the
   data pin's slew, their input loads have least and most values, they take the clock pin's slew that the top
@@ -190,13 +191,12 @@ Closed:
   the arcs alike (worst hold at FF +15.0 ps inside the top, against +11.6 ps out of a partition before).
 
 Open (each item with its figure in `signoff/pending`):
-- The hand-off views (`make views`, `make check-views`) were last built on T17's databases; they have not been
-  built on T22 and P18, and `make -j2 signoff` does not build them. No ECO script or patch was written for the
-  change of 24f6a7d: both levels were laid out again from their floorplans.
-- Release 1.0 is not made. The release build at e6ef192 (P15 and T19) was given up with its machine and with the
-  RTL change: its partition passed sign-off (S11) and `signoff run --release`, and its top reached GDS after two
-  ECOs (the flow's extraction: setup +10.2 ps, hold +15.0 ps), without a sign-off (`runs/top_closure.rst`, "The
-  release build resumed").
+- Release 1.0 is not made: no release run (`signoff run --release`, a tag) at 24f6a7d, and the items of
+  placement and size below stay open. The release build at e6ef192 (P15 and T19) was given up with its machine and
+  with the RTL change: its partition passed sign-off (S11) and `signoff run --release`, and its top reached GDS
+  after two ECOs (the flow's extraction: setup +10.2 ps, hold +15.0 ps), without a sign-off
+  (`runs/top_closure.rst`, "The release build resumed"). No ECO script or patch was written for the change of
+  24f6a7d: both levels were laid out again from their floorplans.
 - The top's ECO reroute stops once on DRT-1231 on a scan pin that it did not touch (T19: both ECOs; T22: the
   first, on a scan input), and `flow/lib/eco_route.sh` then frees that cell's nets and routes again, which costs
   25 to 50 minutes.
