@@ -315,8 +315,9 @@ IR maps                        pass, drawn into ``runs/ir`` from S14 and T22
 =============================  ============================================================================
 
 The views against flat timing had not run through ``make`` on a build whose views carry the early arcs; on T22
-they did, so that item is closed. ``make -k checks``, which ``make -j2 signoff`` runs last, began after the top's
-sign-off at 00:26 and was still running when this record was written.
+they did, so that item is closed. ``make -k checks``, which ``make -j2 signoff`` runs last, ran after the top's
+sign-off from 00:26 to 01:17, with ``tests/check_mbist_top.sh`` as mended (84af1e9): every check of both levels
+passed and every bad case failed as required, and ``make -j2 signoff`` ended with status 0.
 
 Hand-off views on T22
 ---------------------

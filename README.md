@@ -109,9 +109,9 @@ minutes from the top's clock-stage database to GDS, and the top's sign-off 110 m
 | floorplan, top | pin order and sides, partition row and spacing, bump lattice by rail, routing layers, M6 straps joined to M7 | top `final.odb`; in CI the grid on the placed partition's views | pass (T22 final; CI on ce4cec9) |
 
 Each check fails on a missing tool or file, a crash, a time-out or a missing result line, and `make checks` runs
-each on its bad case in `tests/cases/` and requires the failure it looks for. On T22 the top's checks ran by hand
-with `make -k` and their targets beside the top's sign-off, the partition's on P18 before it; `make -k checks`,
-the last step of `make -j2 signoff`, follows in the same build.
+each on its bad case in `tests/cases/` and requires the failure it looks for. On T22 and P18 every check passed, and
+every bad case failed, in `make -k checks`, the last step of `make -j2 signoff` (00:26 to 01:17, with the mended
+chip BIST check of 84af1e9); the top's checks had run by hand beside the top's sign-off before.
 
 ## Layout of the repository
 
