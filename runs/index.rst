@@ -174,7 +174,8 @@ T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        
 (23) P17 with the export band's port registers on a branch of their own from the clock pin's buffer (8189545),
      rebuilt from its clock stage by ``make port-backend``. Timing is S13's (``signoff run
      signoff/afg_port.toml -j 14 --record``, SIGNOFF PASS, 28 checks, port skew 22.3 ps at SS), recorded in
-     ``runs/signoff.csv`` (``bist_walk.rst``, "Export band branch").
+     ``runs/signoff.csv`` (``bist_walk.rst``, "Export band branch"). S14, its sign-off again through ``make -j2
+     signoff`` at fa001fd (note 26), gave the same verdict and figures.
 
 (24) Clock-stage trials on P17's scan database, each in a worktree of its own, not committed, judged at global
      route (``bist_walk.rst``, "Trials at global route"): P17a sink clustering with the leaf moves, P17b without

@@ -9,8 +9,8 @@ profiles and sends signatures on an AXI4-Stream. In all the block is 275,810 cel
 ![Routed top level: eight partitions with their macros along the south edge, the top's cells by unit over ports 3 and 4 and down the channel between them, and the clock trunk (T22)](runs/afg_top_layout.png)
 
 Both levels are signed off at the present RTL (24f6a7d, where the partition's export unit was changed so that a
-memory BIST no longer stops the merge and the power handshake; `runs/bist_walk.rst`). The partition (P18):
-SIGNOFF PASS in S13 and again in S14 (28 checks, setup +6.9 ps, hold +6.4 ps, port skew 22.3 ps). The top on it
+memory BIST no longer stops the merge and the power handshake; `runs/bist_walk.rst`). The partition (P18,
+commit 8189545): SIGNOFF PASS in S13 and again in S14 at fa001fd, its inputs unchanged (28 checks, setup +6.9 ps, hold +6.4 ps, port skew 22.3 ps). The top on it
 (T22, `make -j2 signoff` at fa001fd): SIGNOFF PASS with 29 checks, setup +9.0 ps, hold +14.8 ps, port skew 23.8 ps,
 IR drop by region 1.33%, 1.32% and 0.92% against 2.0%, 654.9 mW. Both rows are in `runs/signoff.csv`. The hand-off
 views are built on T22 and P18 and read back (`make views`, `make check-views`). Release 1.0 is not made (see
