@@ -238,7 +238,7 @@ first ECO (57 min)                      +5.4 ps      +0.6 ps      after its rero
 second ECO (30 min)                     +9.0 ps      +14.8 ps     after its reroute and swap round
 ======================================  ===========  ===========  ==================================================
 
-The first ECO put 6 clock buffers on three leaf nets for clock-pin slew, 9 delay buffers at seven of the power
+The first ECO put 6 clock buffers on four leaf nets for clock-pin slew, 9 delay buffers at six of the power
 sequencer's isolation flops (copy 7 read 53.1 ps before the mean clock arrival of 577.6 ps), moved copy 1's flop,
 24.1 ps late, to the clock net of the flop beside it, inserted 14 slew buffers, resized 93 cells and inserted 468
 hold buffers, and rerouted 1,031 nets. Its reroute stopped once on DRT-1231 (``u_share.multiplicand[12]_reg/SI``,
@@ -249,7 +249,8 @@ on the extracted wires), made 16 repairs and rerouted 36 nets without a stop. Fi
 
 The top's sign-off, from the Makefile's recipe (``signoff run signoff/afg_top.toml -j 12 --record``, 22:36 to
 00:26, beside the own checks below), gave SIGNOFF PASS with 29 checks, and its row in ``runs/signoff.csv``
-replaces T17's. Excerpt of ``build/signoff/afg_top/report.json`` and the run's output::
+replaces T17's. Items of ``build/signoff/afg_top/report.json``, abridged (check/item, status, text shortened), and
+the run's last line::
 
     slack/setup/func/SS          pass 0.008983 ns, u_share.threshold[2]_reg/QN to u_share.passed[55]_reg/D
     slack/hold/func/FF           pass 0.014799 ns, g_slice[7].data_q[61]_reg/QN to u_pwr_seq.g_copy[6].u_iso_open/SI
