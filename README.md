@@ -152,8 +152,9 @@ Closed:
   clock-stage database on, `runs/bist_walk.rst`, "The top on P18: T22 and its sign-off"), recorded in
   `runs/signoff.csv`: 29 checks, setup +9.0 ps at SS, hold +14.8 ps at FF (+22.0 ps at TT), port skew 23.8 ps,
   clock-pin slew 49.2 ps, IR drop 1.33%, 1.32% and 0.92%, 654.9 mW, 37,570 top cells. Its own checks pass (flat
-  timing setup +6.9 ps, hold +6.4 ps; views against flat timing within 3.3 ps on every class), run by hand with
-  `make -k` beside the sign-off.
+  timing setup +6.9 ps, hold +6.4 ps; views against flat timing within 3.3 ps on every class), run by hand beside the
+  sign-off and again in `make -k checks`. No ECO script or patch was written for the change of 24f6a7d: both levels
+  were laid out again from their floorplans.
 - At the RTL before 24f6a7d, the top: SIGNOFF PASS in T17 (a55117c, `runs/top_closure.rst`, "The views' clock-to-output arcs, and the
   second ECO: T17"), recorded in `runs/signoff.csv`: slack in func and shift at SS, TT and FF (setup +10.2 ps,
   hold +15.0 ps at FF, +21.7 ps at TT), clocks (port skew and clock-pin slew, open since T6, closed by the ECO's
@@ -195,8 +196,7 @@ Open (each item with its figure in `signoff/pending`):
   placement and size below stay open. The release build at e6ef192 (P15 and T19) was given up with its machine and
   with the RTL change: its partition passed sign-off (S11) and `signoff run --release`, and its top reached GDS
   after two ECOs (the flow's extraction: setup +10.2 ps, hold +15.0 ps), without a sign-off
-  (`runs/top_closure.rst`, "The release build resumed"). No ECO script or patch was written for the change of
-  24f6a7d: both levels were laid out again from their floorplans.
+  (`runs/top_closure.rst`, "The release build resumed").
 - The top's ECO reroute stops once on DRT-1231 on a scan pin that it did not touch (T19: both ECOs; T22: the
   first, on a scan input), and `flow/lib/eco_route.sh` then frees that cell's nets and routes again, which costs
   25 to 50 minutes.
