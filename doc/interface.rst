@@ -333,6 +333,11 @@ into those slots are lost. A test during a walk delays the walk and the merge by
 so the next epoch end can come before the merge has finished, and it is then remembered (section Merge and share
 test).
 
+A power-down may come during a test or the clear after it, with or without a walk waiting over them. It cuts the
+test and completes as it does outside a test, and the epoch in progress is dropped as for any power-down.
+``mbist_done`` and ``mbist_fail`` are low by the time ``pwr_ack`` falls. The test does not resume at the next
+power-up, so ``mbist_start`` must fall before ``pwr_req`` rises again.
+
 Partition ports
 ---------------
 

@@ -95,7 +95,11 @@ module afg_merge #(
         end else begin
             rx_valid <= |response_valid;
             rx_last <= gathered_last;
-            if (rx_valid)
+            // A partition in a memory test can still answer from its record buffer just after a stopped
+            // merge has gone idle, and the clamps then cut the response, so the count restarts in IDLE.
+            if (state == IDLE)
+                rx_beat <= 3'd0;
+            else if (rx_valid)
                 rx_beat <= rx_last ? 3'd0 : rx_beat + 3'd1;
         end
     end
@@ -118,8 +122,9 @@ module afg_merge #(
             slot_limits <= lookup_limits;
     end
 
-    // A stopped merge waits for every response that was asked for. The slices
-    // see stop one cycle late, like stop_q, so no request can follow quiet.
+    // A stopped merge waits for every response that a slice still waits for,
+    // which leaves out a partition in a memory test. The slices see stop one
+    // cycle late, like stop_q, so no request can follow quiet.
     wire quiet = ~|response_waiting & ~|response_valid & ~rx_valid & (rx_beat == 3'd0);
 
     always @(posedge clk) begin

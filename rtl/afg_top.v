@@ -492,9 +492,13 @@ module afg_top (
                     mbist_start_q <= mbist_start;
                     chain_q <= ~merge_stop;
                     request_q <= trigger;
+
+                    // Once the merge stops, a request to a partition whose init_done is low is dropped. Such a
+                    // partition is in a memory test or the clear after it and may hold the request until then,
+                    // and the power-down that follows resets it.
                     if (trigger)
                         waiting_q <= 1'b1;
-                    else if (valid_q)
+                    else if (valid_q | (~chain_q & ~slice_init_done[i]))
                         waiting_q <= 1'b0;
                 end
             end
