@@ -66,7 +66,7 @@
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=reset_cdc +seed=3",
-      "+test=mbist,mbist_walk,mbist_edge",
+      "+test=mbist,mbist_walk,mbist_edge,mbist_power",
       "+test=topk"
     ]
   },

@@ -2309,6 +2309,93 @@ module afg_tb;
     expect_consumed();
   endtask
 
+  // Memory test with pwr_ack high and no descriptors arriving, cut by a power-down. pwr_req falls delay cycles
+  // after mbist_start rises, before mbist_done, or delay cycles after mbist_done if after_done is set.
+  // mbist_start stays high until pwr_ack has fallen.
+  task automatic memory_test_cut(input int delay, input bit after_done);
+    int start;
+    int done;
+    int limit;
+    for (int p = 0; p < n_ports; p++)
+      if (tx_queue[p].size() > 0)
+        fail("memory test planned with descriptors queued");
+    if (gen_on || !pwr_ack)
+      fail("memory test planned with descriptors arriving or pwr_ack low");
+    if (mbist_done || mbist_fail)
+      fail("mbist_done or mbist_fail high before the test");
+    mbist_start = 1'b1;
+    generation++;
+    start = cyc;
+    done = -1;
+    if (after_done) begin
+      limit = cyc + MBIST_BOUND;
+      while (!mbist_done) begin
+        @(posedge core_clk);
+        if (cyc > limit)
+          fail($sformatf("mbist_done does not rise within %0d cycles", MBIST_BOUND));
+      end
+      if (mbist_fail)
+        fail("mbist_fail on good memories");
+      done = cyc;
+    end
+    wait_until(cyc + delay);
+    if (after_done && (!mbist_done || mbist_fail))
+      fail("mbist_done fell or mbist_fail rose while mbist_start is high");
+    if (!after_done && mbist_done)
+      fail("memory test ended before the planned power-down");
+    $display("%s: mbist_start at cycle %0d%s, pwr_req falls at %0d", test_name, start,
+             after_done ? $sformatf(", mbist_done at %0d", done) : "", cyc);
+
+    // power-down with the test cut or finished
+    power_down(POWER_DOWN_BOUND);
+    if (mbist_done || mbist_fail)
+      fail("mbist_done or mbist_fail high when pwr_ack falls");
+    $display("%s: pwr_ack falls at cycle %0d", test_name, cyc);
+    mbist_start = 1'b0;
+  endtask
+
+  // Twice a memory test while a walk waits, cut by a power-down with mbist_start still high: first before
+  // mbist_done, then after it. The first epoch after each power cycle is checked in full.
+  task automatic test_mbist_power();
+    int boundary;
+    int start;
+    int epoch;
+    watchdog_cycles = 120000;
+    start_run(EPOCH_MIN);
+    set_limits(0, 1, 1, 0, 1);
+    cfg_flush();
+    power_up();
+
+    for (int round = 0; round < 2; round++) begin
+      // traffic, then quiet before the test in the walk
+      epoch = n_pred;
+      boundary = next_end;
+      light_traffic(2, 2 * round);
+      traffic_drain();
+      if (cyc > boundary - 2 * END_MARGIN)
+        fail($sformatf("mbist_power: traffic did not fit epoch %0d", epoch));
+      start = boundary + (test_offset >= 0 ? test_offset : 3000);
+      wait_until(start);
+      if (last_rx_e != epoch || last_status >= epoch)
+        fail($sformatf("mbist_power: the walk of epoch %0d is not running at the test", epoch));
+      $display("mbist_power: memory test %0d cycles after the end of epoch %0d, last record of slot %0d",
+               start - ends[epoch], epoch, last_rx_s);
+      memory_test_cut(round == 0 ? 1000 : 80, round == 1);
+
+      // power up, then one epoch in full
+      power_up();
+      if (mbist_done || mbist_fail)
+        fail("mbist_done or mbist_fail high after the power-up");
+      epoch = n_pred;
+      light_traffic(2, 2 * round + 1);
+      traffic_drain();
+      if (cyc > ack_rise + EPOCH_MIN - 2 * END_MARGIN)
+        fail("mbist_power: traffic did not fit the epoch after the power cycle");
+      wait_status(epoch, 40000);
+    end
+    expect_consumed();
+  endtask
+
   // A comma-separated list runs its tests in turn, each from its own reset.
   initial begin
     string tests [$];
@@ -2336,6 +2423,7 @@ module afg_tb;
         "mbist": test_mbist();
         "mbist_walk": test_mbist_walk();
         "mbist_edge": test_mbist_edge();
+        "mbist_power": test_mbist_power();
         "topk": test_topk();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
