@@ -2354,13 +2354,39 @@ module afg_tb;
     mbist_start = 1'b0;
   endtask
 
+  // A memory test that starts while the merge takes field 3 of slot 0, after port k - 1 has answered and before port
+  // k has, leaves slot 1 in the record buffers of ports 0 to k - 1 alone. Port k then keeps the merge's request for
+  // slot 1 over the test, and slice k waits for it when pwr_req falls. In an empty epoch the answers come five
+  // cycles apart. HOLD_LEAD and HOLD_STEP are tuned to the walk and merge timing of the present RTL, and no output
+  // shows which port holds the request, so a change of that timing moves the wait to another port unnoticed.
+  localparam int HOLD_LEAD = 161;
+  localparam int HOLD_STEP = 5;
+  // pwr_req falls this many cycles into the test, after the merge has asked port k for slot 1.
+  localparam int HOLD_CUT = 100;
+
+  // Memory test at the answer of the given port in the walk of the next epoch, which has no descriptors, cut by a
+  // power-down before mbist_done.
+  task automatic memory_test_held(input int port);
+    int epoch;
+    int start;
+    epoch = n_pred;
+    start = next_end + HOLD_LEAD + HOLD_STEP * port;
+    wait_until(start);
+    if (n_pred != epoch + 1 || cyc != ends[epoch] + HOLD_LEAD + HOLD_STEP * port)
+      fail($sformatf("mbist_power: the end of epoch %0d did not come as predicted", epoch));
+    $display("mbist_power: memory test %0d cycles after the end of empty epoch %0d, at the answer of port %0d",
+             cyc - ends[epoch], epoch, port);
+    memory_test_cut(HOLD_CUT, 1'b0);
+  endtask
+
   // Twice a memory test while a walk waits, cut by a power-down with mbist_start still high: first before
-  // mbist_done, then after it. The first epoch after each power cycle is checked in full.
+  // mbist_done, then after it. The first epoch after each power cycle is checked in full. Between the two, one cut
+  // test at the answer of each port from 1 to 7.
   task automatic test_mbist_power();
     int boundary;
     int start;
     int epoch;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 240000;
     start_run(EPOCH_MIN);
     set_limits(0, 1, 1, 0, 1);
     cfg_flush();
@@ -2392,6 +2418,15 @@ module afg_tb;
       if (cyc > ack_rise + EPOCH_MIN - 2 * END_MARGIN)
         fail("mbist_power: traffic did not fit the epoch after the power cycle");
       wait_status(epoch, 40000);
+
+      // a slice waiting on each port in turn
+      if (round == 0)
+        for (int port = 1; port < n_ports; port++) begin
+          memory_test_held(port);
+          power_up();
+          if (mbist_done || mbist_fail)
+            fail("mbist_done or mbist_fail high after the power-up");
+        end
     end
     expect_consumed();
   endtask
