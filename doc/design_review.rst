@@ -222,10 +222,11 @@ tool could not prove them, because it cuts out the partitions and takes their ou
        stage at the odd cycle of a slot with ``issue_valid`` (which changes only at odd-cycle edges, so the even
        cycle before it read), the export at step 3 of a burst after its step-2 read, and the memory test one cycle
        after a March read. Added reads change ``rd_out`` only in cycles that nothing samples.
-   * - ``afg_merge`` line 99, bit 1 of ``rx_beat + 1`` stuck at 1 (control draw)
+   * - ``afg_merge`` line 103, bit 1 of ``rx_beat + 1`` stuck at 1 (control draw)
      - ``rx_beat`` is only compared with zero. From zero the mutant counts 3, 6, 7, 2, 7, which never reaches zero,
-       and the design counts 1 to 4. Every partition response is five beats with ``exp_last`` on the fifth, and the
-       clamps pass only whole responses, so both return to zero on the same beat.
+       and the design counts 1 to 4. Every partition response is five beats with ``exp_last`` on the fifth, so both
+       return to zero on the same beat. The clamps cut a response only when a power-down finds the merge idle, and
+       both counts restart in ``IDLE``.
    * - ``afg_topk_ram`` line 15, ``test_mode`` stuck at 1 in ``shift`` (control draw)
      - It blocks the macro when ``scan_en`` rises without ``test_mode``. The specification shifts with both at 1 and
        holds both constant in functional mode, and in the netlist ``scan_en`` alone already shifts every chain, so
