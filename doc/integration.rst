@@ -8,16 +8,17 @@ hard block, ``afg_top``, which holds eight instances (``u_port0`` to ``u_port7``
 The design is described in the *Specification of the attack fingerprint generator*, and every port and register in
 the *Interface of the attack fingerprint generator*.
 
-The block is **not released**. Both levels are signed off at the present RTL, in which the partition's export unit
-changed at 24f6a7d so that a memory BIST no longer stops the merge (section Test modes): the partition in S13 and
-S14 (P18, commit 8189545), the top in T22 (``make -j2 signoff`` at fa001fd, setup +9.0 ps at SS and hold +14.8 ps
-at FF in both modes). ``runs/signoff.csv`` holds S14's row and T22's. Every measured figure below names its run;
-a figure of S7 to S10 or T17 was measured on the RTL before 24f6a7d and not measured again.
+The block is **not released**. Both levels are signed off at the present RTL (fed02e5), in which a memory BIST no
+longer stops the merge and a power-down during one completes (section Test modes): the partition in S13 and S16
+(P18, commit 8189545), the top in T23 (``make top-backend`` at fed02e5 and ``make -j2 signoff`` at 4d4a513, setup
++9.7 ps at SS and hold +13.9 ps at FF in both modes). ``runs/signoff.csv`` holds S16's row and T23's. Every
+measured figure below names its run; a figure of S7 to S10 or T17 was measured on the RTL before 24f6a7d and not
+measured again.
 
 Outline and pins
 ----------------
 
-The outline is 1,110.24 x 273.78 um (303,961.5 um2, T22). The eight partitions of 125.28 x 227.34 um stand in one row
+The outline is 1,110.24 x 273.78 um (303,961.5 um2, T23). The eight partitions of 125.28 x 227.34 um stand in one row
 above a 6.21 um south strip, port 0 in the west, 12 um apart, under a 40 um north strip that holds the top logic.
 Signals are routed and pinned on M7 and below. The supply meshes use M8 and M9, and the abstract blocks every layer
 from M1 to M7 over the whole outline, so the chip can route no signal over it.
@@ -85,17 +86,17 @@ M9. The abstract offers VDD_SW, VDD_AO and VSS as pins on M8 and M9 only.
 
 Static drop is held to 3% per rail at 1.25 times the workload power, which is 2.4% at the workload's own power,
 shared as 0.4% in the partition and 2.0% from the bumps to the partition pins. The workload runs every port at
-minimum-size line rate with every macro access on a new word. It draws 654.9 mW for the chip at TT (T22) and 79.5 mW
-for one partition (S14); in S7, 56.4 mW of the partition's 78.8 mW was in its macros.
+minimum-size line rate with every macro access on a new word. It draws 654.9 mW for the chip at TT (T23) and 79.5 mW
+for one partition (S16); in S7, 56.4 mW of the partition's 78.8 mW was in its macros.
 
 =======================  =============  ===========  ===========  ===========
 drop at workload power   limit          VDD_SW       VSS          VDD_AO
 =======================  =============  ===========  ===========  ===========
-partition (S14)          0.4%           0.32%        0.29%        none
-top (T22)                2.0%           1.33%        1.32%        0.92%
+partition (S16)          0.4%           0.32%        0.29%        none
+top (T23)                2.0%           1.33%        1.32%        0.82%
 =======================  =============  ===========  ===========  ===========
 
-The top's figures are sign-off's drop analysis of T22's routed grid at the bump feed points above; the maps of
+The top's figures are sign-off's drop analysis of T23's routed grid at the bump feed points above; the maps of
 each rail are in ``runs/ir/afg_top`` and among the hand-off views.
 
 Clocks and resets
@@ -173,8 +174,9 @@ eight partitions' done flags, and ``mbist_fail``, valid with it, the OR of their
 falls the flags clear within 5 cycles and the partitions clear their macros again. Descriptors that arrive in the
 first 256 cycles after ``mbist_start`` falls are not counted, and those from 262 cycles on are. A test may be run at
 any point of an epoch. It clears the counts of the slots that the export walk has not yet read, and the walk waits
-over it, so a test costs no epoch its signatures or its status record (interface document, section Memory BIST and
-test).
+over it, so a test costs no epoch its signatures or its status record. A power-down may cut a test, and the chip's
+test controller must then lower ``mbist_start`` before ``pwr_req`` rises again (interface document, section Memory
+BIST and test).
 
 Hand-off views
 --------------
@@ -232,15 +234,15 @@ These parts of the hand-off rest on estimates or on models instead of measuremen
 * The fakeram macros have typical-only views. Their read access of 218 ps is timed with a 10% derate, and every
   macro input carries the view's 50 ps hold requirement.
 * The macros' power is estimated at 4 mW for each ``fakeram_256x128`` and 3 mW for each ``fakeram7_64x256``. The
-  workload power of both levels (S8, T17) and every drop figure above rest on it.
+  workload power of both levels (S16, T23) and every drop figure above rest on it.
 * The kit's fakeram macros have no layout, so their cells are empty in both GDS files. Memory BIST is simulated
   with the project's own behavioural models of the two macros.
 
 Open items
 ----------
 
-* Release 1.0 is not made. It needs both levels' SIGNOFF PASS from one ``make signoff`` of a clean checkout; T22
-  and S14 come from one ``make -j2 signoff``, but in a build folder that kept the top's stages up to its clock
-  tree from an earlier run of the same inputs.
+* Release 1.0 is not made. It needs both levels' SIGNOFF PASS from one ``make signoff`` of a clean checkout; T23
+  was built from synthesis, but in a build folder that kept the partition's stages (P18) from an earlier run of the
+  same inputs, and its sign-off ran in a second make.
 * The top's logic is placed by the global placer alone, and the top is over twice its planned size (37,570 routed
-  cells against about 16,000, T22).
+  cells against about 16,000, T23).

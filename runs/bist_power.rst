@@ -88,3 +88,101 @@ Not covered by the bench:
   epochs at slot 0 only.
 - A power-down during the clear after a test, and an epoch end during a test, are cut with slice 0 waiting only
   (scratch runs), and no mutant of the ``~slice_init_done[i]`` side was checked by hand.
+
+Partition sign-offs S15 and S16
+-------------------------------
+
+The partition's inputs to its layout did not change, so P18 and its views stand. Its sign-off reads the RTL and the
+bench folder among its inputs, so it ran again through ``make signoff-port`` (``signoff run signoff/afg_port.toml -j
+6 --record``) beside the top's layout: S15 at 647016d (03:55 to 04:26) and S16 at bb2d404 (05:47 to 06:21), after
+the bench changed. Both gave SIGNOFF PASS with 28 checks and S13's figures (setup +6.9 ps at SS, hold +6.4 ps at
+FF, 79.5 mW), so the partition's row in ``runs/signoff.csv`` did not change. Its coverage and mutants are
+unchanged too: lines 96.2%, branches 97.5%, mutants 30 of 30 and 20 of 20 (one control mutant set aside by rule).
+
+The top on P18: T23
+-------------------
+
+T23 is the top from synthesis at fed02e5 (``make top-backend``, started 03:15), on P18's views, in the build
+folder of T22. The top's stages, each timed by the flow at SS (setup) and FF (hold); the top's CTS, routes and ECO
+reroutes on 12 threads:
+
+======================================  ===========  ===========  ==================================================
+stage (time)                            setup        hold         note
+======================================  ===========  ===========  ==================================================
+placement (19 min from synthesis)       -59.8 ps     --           T21: -101.8 ps
+clock tree, after repair (14 min)       +0.4 ps      +15.0 ps     T21: +3.4 / +9.5 ps
+global route, after repair (26 min)     +23.4 ps     +11.9 ps     no overflow
+detailed route (46 min)                 -19.5 ps     -6.3 ps      0 violations; the flow's extraction
+first ECO (68 min)                      +10.0 ps     -10.3 ps     after its reroute and swap round
+second ECO (35 min)                     +9.7 ps      +14.9 ps     after its reroute and swap round
+======================================  ===========  ===========  ==================================================
+
+The first ECO put 4 clock buffers on four leaf nets for clock-pin slew, 13 delay buffers at seven of the power
+sequencer's isolation flops (copy 0 read 75.5 ps before the mean clock arrival of 597.8 ps), moved copy 1's flop,
+18.8 ps late, to the clock net of copy 0's flop beside it, inserted 7 slew buffers, resized 20 cells for setup and
+inserted 309 hold buffers, and rerouted 673 nets. Its reroute stopped once on DRT-1231
+(``u_cfg.limit_table[297]_reg/SE``, a pin that the ECO did not touch); ``flow/lib/eco_route.sh`` freed that cell's
+nets and the second attempt routed clean, about 30 minutes later. The second ECO took 4 delay buffers off the
+isolation flops of copies 4, 5 and 7 (+11.2 to +40.2 ps late on the extracted wires), inserted 8 hold buffers
+among 12 repairs and rerouted 19 nets without a stop.
+
+Final database at 06:53, GDS at 06:54, 3 hours 39 minutes from synthesis. The top's sign-off, ``make -j2 signoff``
+at 4d4a513, whose layout inputs equal fed02e5's, so make kept T23's stages and S16's run and began with
+``signoff run signoff/afg_top.toml -j 12 --record`` (06:55 to 08:33, beside the own checks below), gave SIGNOFF
+PASS with 29 checks, and its row in ``runs/signoff.csv`` replaces T22's. Items of
+``build/signoff/afg_top/report.json``, abridged (check/item, status, text shortened), and the run's last line::
+
+    slack/setup/func/SS          pass 0.009669 ns, u_merge.match_a[42]_reg/QN to u_merge.list_value[6]_reg/D
+    slack/hold/func/FF           pass 0.01386 ns, cfg_tdata[62] to u_host_rx.beat_opcode[6]_reg/D
+    slack/hold/func/TT           pass 0.021016 ns, u_merge.slot_limits[10]_reg/QN to u_cfg.limit_table[233]_reg/SI
+    clocks/port_skew/func/SS/core_clk  pass 0.022542 ns (at most 0.04), u_pwr_seq.g_copy[6].u_iso_open/CLK
+    clocks/port_skew/func/SS/host_clk  pass 0.058381 ns (at most 0.1), host_rst_n_sync_reg/CLK
+    clocks/slew/func/TT          pass 53.894 ps (at most 60), g_slice[7].slot_q[1]_reg/CLK
+    electrical/slew/func/FF      pass 0 pins over; worst load_slew11115/A 0.2876 ns (at most 0.32)
+    ir/drop/VDD_SW               pass 1.3276 % (at most 2), 9.29 mV at u_port3
+    ir/drop/VSS                  pass 1.3189 % (at most 2), 9.23 mV at u_port7
+    ir/drop/VDD_AO               pass 0.82357 % (at most 2), 5.76 mV at clkbuf_1_1_0_clk_branchc_clk
+    power/total                  pass 654.9 mW on the run test=workload, mode func, corner TT
+    mutants/all                  pass 93.333 % (at least 85), 28 of 30 caught
+    mutants/control              pass 90 % (at least 70), 18 of 20 caught
+    levels/afg_port              pass build/signoff/afg_port/report.json says PASS
+    SIGNOFF PASS afg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+======================  ===============  ===============
+figure                  T22 (24f6a7d)    T23 (fed02e5)
+======================  ===============  ===============
+setup at SS             +9.0 ps          +9.7 ps
+hold at FF              +14.8 ps         +13.9 ps
+port skew, core_clk     23.8 ps at SS    22.5 ps at SS
+clock-pin slew at TT    49.2 ps          53.9 ps
+IR VDD_SW, VSS, VDD_AO  1.33, 1.32,      1.33, 1.32,
+                        0.92%            0.82%
+power, workload         654.9 mW         654.9 mW
+top cells, routed       37,570           35,844
+all cells, routed       275,810          274,084
+======================  ===============  ===============
+
+The bench, coverage and mutants in this run are those of M12 (lines 98.1%, branches 98.2%, mutants 28 of 30 and 18
+of 20), and gate-level simulation passed every run on both netlists with the longer memory BIST run. Cells are
+``tests/check_levels.py``'s count on the final databases (the partition's 29,780 eight times and the top's 35,844).
+
+Own checks on T23
+-----------------
+
+The top's own checks were started by hand beside the top's sign-off (``make -k check-flat-timing check-hier-flat
+check-clamps check-levels check-floorplan-top check-upf check-powercycle-gate check-scan-top check-mbist-top``,
+from 07:25). They were stopped at 08:34, during the gate-level power cycle, because ``make -k checks``, the last
+step of ``make -j2 signoff``, had begun beside them in the same folder; that run repeats every check. The checks
+that had ended by then passed, and each of their bad cases failed as required:
+
+=============================  ============================================================================
+check                          result on T23 and P18
+=============================  ============================================================================
+flat timing                    pass: func setup +6.9 ps at SS, hold +6.4 ps at FF (inside a partition);
+                               into the partitions +34.2 / +14.6 ps, out of them +63.0 / +14.8 ps; shift
+                               alike
+views against flat             pass: every class of every partition bus within 3.5 ps (largest: setup into
+                               ``u_port2/port_rst`` at FF); hold out of the partitions within 0.9 ps
+clamps, levels, floorplan,     pass (levels: SLVT 14.8% partition, 10.7% top, 274,084 cells, 26.9% over the
+UPF                            216,000 planned)
+=============================  ============================================================================

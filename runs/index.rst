@@ -79,6 +79,7 @@ T20    afg_top     02993ce      placement,      --          --        --        
 T21    afg_top     4dcbb3c      global route,   +3.4        --        +9.5      --        --     -- (25)
                                 stopped
 T22    afg_top     fa001fd      GDS, sign-off   +9.0        0         +14.8     0         0      37,570 / 77.6% (2)(26)
+T23    afg_top     fed02e5      GDS, sign-off   +9.7        0         +13.9     0         0      35,844 / 77.6% (2)(27)
 T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        --        --     32,358 (19)
 =====  ==========  ===========  ==============  ==========  ========  ========  ========  =====  ======================
 
@@ -197,6 +198,11 @@ T17s   afg_top     b5e9ebc      placement       -189.9      -15.5     --        
      utilization counts the partitions as macros. Beside it, the partition's sign-off S14 (through make, on P18)
      gave SIGNOFF PASS with S13's figures (``bist_walk.rst``, "The top on P18: T22 and its sign-off").
 
+(27) The top at fed02e5 on P18, from synthesis (``make top-backend``, 03:15 to 06:54, beside the partition's
+     sign-offs S15 and S16 through make, both SIGNOFF PASS with S13's figures), then ``make -j2 signoff`` at 4d4a513,
+     whose layout inputs equal fed02e5's. Timing is its sign-off's (``signoff run signoff/afg_top.toml -j 12
+     --record``, SIGNOFF PASS, 29 checks), recorded in ``runs/signoff.csv`` (``bist_power.rst``, "The top on P18: T23").
+
 (9) Placement trials with regions on the way to ad673d2 (``top_closure.rst``), not committed. T7a and T7d
     stopped in global placement (GPL-0307), T7b in legalisation (DPL-0036); T7h placed, then stopped in the scan
     stage (DPL-0036). T8 stopped in global placement on RSZ-2002.
@@ -216,6 +222,8 @@ Records:
 - ``bist_walk.rst``: the mend of memory BIST during an export walk, its bench tests, M9 and M10, P16 to P18, the
   partition's sign-offs S12 (port skew), S13 and S14 (PASS), the clock trials at global route, and the top on
   P18 (T22, SIGNOFF PASS) with its own checks.
+- ``bist_power.rst``: the mend of a power-down during a memory BIST, its bench tests, M11 and M12, the partition's
+  sign-offs S15 and S16, and the top T23 with its sign-off and own checks.
 
 Function checks (``signoff run ... --only lock,design,bench,mutants``):
 
@@ -233,7 +241,11 @@ M7     afg_port    e34fa51      30 of 30                        20 of 20 (in S7)
 M8     afg_top     e34fa51      28 of 30                        18 of 20 (in T10)
 M9     afg_port    24f6a7d      30 of 30                        20 of 20
 M10    afg_top     24f6a7d      28 of 30                        18 of 20
+M11    afg_top     647016d      28 of 30                        17 of 20
+M12    afg_top     bb2d404 (5)  28 of 30                        18 of 20
 =====  ==========  ===========  ==============================  ==============================
 
 (4) Measured on the working tree just before the bench commit that followed it (the top-k run for M1b, the
     merge boundary cases for M2), with the RTL of e8191f7 for M2.
+
+(5) In a worktree of 647016d with bb2d404's bench, before that commit (``bist_power.rst``).

@@ -15,16 +15,16 @@ afg_port,timed_endpoints,19522
 afg_port,wire_length_um,274441
 afg_top,bench_desc_lost,0
 afg_top,bench_desc_per_kcycle,476
-afg_top,cell_area_um2,5562.91
+afg_top,cell_area_um2,5470.42
 afg_top,core_area_um2,301563
 afg_top,die_area_um2,303962
 afg_top,excepted_endpoints,479
 afg_top,exceptions,25
-afg_top,hold_slack_ns,0.014799
+afg_top,hold_slack_ns,0.01386
 afg_top,max_delays_ns,0.8
 afg_top,period_ns,0.8
-afg_top,power_mw,654.901
-afg_top,setup_slack_ns,0.008983
-afg_top,synth_cells,31491
+afg_top,power_mw,654.878
+afg_top,setup_slack_ns,0.009669
+afg_top,synth_cells,30954
 afg_top,timed_endpoints,24209
-afg_top,wire_length_um,446767
+afg_top,wire_length_um,448486
