@@ -184,8 +184,8 @@ Hand-off views
 ``make views`` writes the views into ``build/views`` from the final databases of both levels and from the sign-off
 runs' parasitics and drop results, so it needs ``make signoff`` first. ``make check-views`` reads the GDS, LEF, pin
 table and Liberty models back with tools that did not write them, and then a damaged copy of each, which must fail.
-On T22 and P18 (``make -j3 views`` and ``make check-views`` at f143cd2, 15 minutes) every view was written and read
-back, the Liberty models within 41.5 ps of flat timing, and each damaged copy failed as expected. The shift models
+On T23 and P18 (``make -j3 views`` and ``make check-views`` at 4d4a513, 16 minutes) every view was written and read
+back, the Liberty models within 45.7 ps of flat timing, and each damaged copy failed as expected. The shift models
 read the partition's shift views.
 
 ==============  ======================================  ===================  ==================================

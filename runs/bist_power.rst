@@ -186,3 +186,18 @@ views against flat             pass: every class of every partition bus within 3
 clamps, levels, floorplan,     pass (levels: SLVT 14.8% partition, 10.7% top, 274,084 cells, 26.9% over the
 UPF                            216,000 planned)
 =============================  ============================================================================
+
+Hand-off views on T23
+---------------------
+
+``make -j3 views`` and then ``make check-views`` at 4d4a513 (08:33 to 08:49, beside ``make -k checks``) wrote every
+view from T23's and P18's final databases and the sign-off runs' parasitics and drop results, read the GDS, LEF,
+pin order and Liberty models back, and failed each damaged copy as required::
+
+    views PASS: gds, lef, pins read back
+    views_liberty PASS: func at SS, 16 port paths, worst difference 45.7 ps, tolerance 80 ps
+    views_liberty PASS: shift at SS, 12 port paths, worst difference 44.2 ps, tolerance 80 ps
+    views_liberty PASS: func at FF, 16 port paths, worst difference 23.8 ps, tolerance 80 ps
+    views_liberty PASS: 6 models, logs in build/checks/views_liberty
+
+On T22 the largest difference was 41.5 ps (``bist_walk.rst``, "Hand-off views on T22").

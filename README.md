@@ -13,8 +13,9 @@ memory BIST completes; `runs/bist_power.rst`). The partition, unchanged since 24
 SIGNOFF PASS in S13 and again in S16 at bb2d404 (28 checks, setup +6.9 ps, hold +6.4 ps, port skew 22.3 ps). The top
 on it (T23, `make top-backend` at fed02e5 from synthesis, then `make -j2 signoff` at 4d4a513): SIGNOFF PASS with
 29 checks, setup +9.7 ps, hold +13.9 ps, port skew 22.5 ps, IR drop by region 1.33%, 1.32% and 0.82%
-against 2.0%, 654.9 mW. Both rows are in `runs/signoff.csv`. The hand-off views are rebuilt on T23 and P18 (`make views`), and `make check-views` on them has not ended yet. Release 1.0 is not made (see "Closed
-and open"). The records of the closure work are in `runs/top_closure.rst`, `runs/bist_walk.rst` and
+against 2.0%, 654.9 mW. Both rows are in `runs/signoff.csv`. The hand-off
+views are built on T23 and P18 and read back (`make views`, `make check-views`). Release 1.0 is not made (see
+"Closed and open"). The records of the closure work are in `runs/top_closure.rst`, `runs/bist_walk.rst` and
 `runs/bist_power.rst`, the earlier sign-offs in `runs/top_backend.rst`.
 
 ## Targets and results
@@ -183,10 +184,10 @@ Closed:
   placed by their loads: port skew fell from 183.6 ps (T11) to 56.8 ps (T13).
 - The top's floorplan check, the partition's shift views against its func views (`make check-shift-views`), the
   hold buffers by class (`make report-hold-classes`, 2,326 in T13 against 2,898 in T10), the layout picture (T23), and
-  the UPF and own checks listed above. The hand-off views on T22 and P18: `make -j3 views` and `make check-views`
-  at f143cd2 (15 minutes): every view written, every read-back passing (the Liberty models within 41.5 ps of flat
-  timing against the 80 ps allowed), each damaged copy failing (`runs/bist_walk.rst`, "Hand-off views on T22"; on
-  T17 they were built by hand, `runs/top_closure.rst`, "Hand-off views on T17").
+  the UPF and own checks listed above. The hand-off views on T23 and P18: `make -j3 views` and `make check-views`
+  at 4d4a513 (16 minutes): every view written, every read-back passing (the Liberty models within 45.7 ps of flat
+  timing against the 80 ps allowed), each damaged copy failing (`runs/bist_power.rst`, "Hand-off views on T23"; on
+  T22 within 41.5 ps, `runs/bist_walk.rst`; on T17 they were built by hand, `runs/top_closure.rst`).
 
 - The views against flat timing, on T17's top with P13's partition: the views' input checks are tables over the
   data pin's slew, their input loads have least and most values, they take the clock pin's slew that the top
