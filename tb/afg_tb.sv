@@ -2156,12 +2156,8 @@ module afg_tb;
   // isolation, partition reset and clock stop.
   localparam int POWER_DOWN_BOUND = 64;
 
-  // Memory test with pwr_ack high and no descriptors arriving. mbist_start falls at the cycle fall_at, which must
-  // come after mbist_done, or 10 cycles after mbist_done if fall_at is negative. Descriptors counted before the
-  // test are either in a record already read or cleared.
-  task automatic memory_test(input int fall_at = -1);
-    int limit;
-    int fall;
+  // entry checks of a memory test, then mbist_start rises
+  task automatic memory_test_start();
     for (int p = 0; p < n_ports; p++)
       if (tx_queue[p].size() > 0)
         fail("memory test planned with descriptors queued");
@@ -2171,6 +2167,10 @@ module afg_tb;
       fail("mbist_done or mbist_fail high before the test");
     mbist_start = 1'b1;
     generation++;
+  endtask
+
+  task automatic wait_mbist_done();
+    int limit;
     limit = cyc + MBIST_BOUND;
     while (!mbist_done) begin
       @(posedge core_clk);
@@ -2179,6 +2179,17 @@ module afg_tb;
     end
     if (mbist_fail)
       fail("mbist_fail on good memories");
+  endtask
+
+  // Memory test with pwr_ack high and no descriptors arriving. mbist_start falls at the cycle fall_at, which must
+  // come after mbist_done, or 10 cycles after mbist_done if fall_at is negative. Descriptors counted before the
+  // test are either in a record already read or cleared.
+  task automatic memory_test(input int fall_at = -1);
+    int start;
+    int fall;
+    memory_test_start();
+    start = cyc;
+    wait_mbist_done();
     fall = fall_at < 0 ? cyc + 10 : fall_at;
     if (cyc >= fall)
       fail($sformatf("mbist_done rose at cycle %0d, after the planned fall of mbist_start at %0d", cyc, fall));
@@ -2187,7 +2198,7 @@ module afg_tb;
       fail("mbist_done fell or mbist_fail rose while mbist_start is high");
     mbist_start = 1'b0;
     if (verbose)
-      $display("memory test from cycle %0d to %0d", limit - MBIST_BOUND, cyc);
+      $display("memory test from cycle %0d to %0d", start, cyc);
   endtask
 
   // The test starts while the walk of epoch 1 runs. Epochs 1 and 2 must close with their status records, and
@@ -2315,27 +2326,11 @@ module afg_tb;
   task automatic memory_test_cut(input int delay, input bit after_done);
     int start;
     int done;
-    int limit;
-    for (int p = 0; p < n_ports; p++)
-      if (tx_queue[p].size() > 0)
-        fail("memory test planned with descriptors queued");
-    if (gen_on || !pwr_ack)
-      fail("memory test planned with descriptors arriving or pwr_ack low");
-    if (mbist_done || mbist_fail)
-      fail("mbist_done or mbist_fail high before the test");
-    mbist_start = 1'b1;
-    generation++;
+    memory_test_start();
     start = cyc;
     done = -1;
     if (after_done) begin
-      limit = cyc + MBIST_BOUND;
-      while (!mbist_done) begin
-        @(posedge core_clk);
-        if (cyc > limit)
-          fail($sformatf("mbist_done does not rise within %0d cycles", MBIST_BOUND));
-      end
-      if (mbist_fail)
-        fail("mbist_fail on good memories");
+      wait_mbist_done();
       done = cyc;
     end
     wait_until(cyc + delay);
