@@ -72,7 +72,13 @@ run         coverage, lines        mutants, all           mutants, control
 ==========  =====================  =====================  =====================
 M11 (top)   98.1%, 98.2%           28 of 30               17 of 20 (90, 97, 103)
 M12 (top)   98.1%, 98.2%           28 of 30               18 of 20 (90, 103)
+M13 (top)   98.1%, 98.2%           28 of 30               18 of 20 (90, 103)
 ==========  =====================  =====================  =====================
+
+f2724fb then let the memory tests share their entry checks and the wait for ``mbist_done``, which the cut had
+repeated, without changing a test. M13, ``signoff run signoff/afg_top.toml --only
+lock,design,bench,coverage,mutants,gatesim -j 4`` at f2724fb (beside ``make -k checks``), passed every check with
+M12's figures, gate-level simulation included.
 
 The survivors other than 97 are the four of M10, each argued in the design review (section "Mutants that no port
 shows"), where the argument for ``rx_beat`` now allows for the count restarting in ``IDLE``.
@@ -187,6 +193,27 @@ clamps, levels, floorplan,     pass (levels: SLVT 14.8% partition, 10.7% top, 27
 UPF                            216,000 planned)
 =============================  ============================================================================
 
+``make -k checks``, the last step of ``make -j2 signoff`` at 4d4a513 (08:33 to 09:38, two checks at a time under
+make's ``-j2``, beside the views), ran every own check of both levels: every check passed and every bad case
+failed as required, and ``make -j2 signoff`` ended with status 0. Beyond the checks above, these ran on T23 and P18
+or on fed02e5's RTL:
+
+=============================  ============================================================================
+check                          result
+=============================  ============================================================================
+four-state reset, power        pass on fed02e5's RTL
+cycle (RTL)
+scan flush, partition and      pass
+chip; memory BIST, partition
+and chip
+power cycle, gate level        pass on T23's final netlist
+shift views                    pass, largest difference 0.00092 ps (P18's views, unchanged)
+IR maps                        pass, drawn into ``runs/ir`` from S16 and T23 (the top's VDD_AO and VSS maps
+                               changed; the partition's and the top's VDD_SW maps came out as before)
+=============================  ============================================================================
+
+The flat timing and views-against-flat figures of that run equal the by-hand run's above.
+
 Hand-off views on T23
 ---------------------
 
@@ -201,3 +228,9 @@ pin order and Liberty models back, and failed each damaged copy as required::
     views_liberty PASS: 6 models, logs in build/checks/views_liberty
 
 On T22 the largest difference was 41.5 ps (``bist_walk.rst``, "Hand-off views on T22").
+
+CI
+--
+
+``.ci/run`` from a clean clone of c7601e0 with an empty HOME passed in 1,946 s (beside ``make -k checks`` and M13).
+The commits after it change the bench's structure (f2724fb, run in M13) and records only.

@@ -243,6 +243,7 @@ M9     afg_port    24f6a7d      30 of 30                        20 of 20
 M10    afg_top     24f6a7d      28 of 30                        18 of 20
 M11    afg_top     647016d      28 of 30                        17 of 20
 M12    afg_top     bb2d404 (5)  28 of 30                        18 of 20
+M13    afg_top     f2724fb      28 of 30                        18 of 20
 =====  ==========  ===========  ==============================  ==============================
 
 (4) Measured on the working tree just before the bench commit that followed it (the top-k run for M1b, the

@@ -80,7 +80,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 A stage is redone when the content of its inputs changes, not their dates. `build/` is a link to a folder
 outside the checkout. `.ci/run` took 23 minutes from a clean clone with an empty HOME on the present machine
-(commit ce4cec9, 1,376 s), and passed from a clean clone with an empty HOME at 3d5be55 (1,530 s) at 4dcbb3c (1,654 s, beside the top's layout) and at 010c6f5 (1,670 s, beside no other run). At 62731d7 it failed in `ci-early`: the top's SDC looked for a view derate
+(commit ce4cec9, 1,376 s), and passed from a clean clone with an empty HOME at 3d5be55 (1,530 s) at 4dcbb3c (1,654 s, beside the top's layout), at 010c6f5 (1,670 s, beside no other run) and at c7601e0 (1,946 s, beside the own checks and a function run). At 62731d7 it failed in `ci-early`: the top's SDC looked for a view derate
 file that the early check, with no partition built, does not have. 58ddb5d fixes that; on the same clone
 `ci-early`, `ci-floorplan` and `ci-floorplan-top` then passed (13 minutes), and the whole `.ci/run` then passed from a
 clean clone with an empty HOME at baa68cb (2,323 s, beside no other run). With P13 merged and the views
@@ -96,28 +96,27 @@ sign-off 98 minutes (-j 12, beside the own checks).
 
 | check | what it runs | input | result |
 |---|---|---|---|
-| four-state reset | Icarus, no control output unknown after reset | RTL | pass (24f6a7d) |
-| power cycle | partition outputs unknown while off, then no always-on register or output unknown | RTL | pass (24f6a7d) |
+| four-state reset | Icarus, no control output unknown after reset | RTL | pass (fed02e5) |
+| power cycle | partition outputs unknown while off, then no always-on register or output unknown | RTL | pass (fed02e5) |
 | clamps | every VDD_SW output into always-on logic passes its clamp | top `final.v` | pass (T23) |
 | scan flush, partition | the four chains | partition `final.v` | pass (P18) |
-| scan flush, chip | all 36 chains through the top and eight partition copies (Verilator) | both `final.v` | pass (T22, P18); on T23 not run yet |
+| scan flush, chip | all 36 chains through the top and eight partition copies (Verilator) | both `final.v` | pass (T23, P18) |
 | memory BIST, partition | March C- on the eight macros (Icarus) | partition `final.v` | pass (P18) |
-| memory BIST, chip | all 64 macros, each word and bit exercised (Verilator) | both `final.v` | pass (T22, P18), after a mend of the check: it wrote P18's escaped net names without the space that ends them, and Verilator's compile stopped; on T23 not run yet |
+| memory BIST, chip | all 64 macros, each word and bit exercised (Verilator) | both `final.v` | pass (T23, P18); since a mend at T22, the check ends each escaped net name of P18's netlist with the space that Verilator needs |
 | UPF | every name of `upf/afg_top.upf` against the netlist and the grid | top `synth.v` | pass |
-| power cycle, gate level | the same sequence on the top's final netlist (Icarus, kit models), partitions as RTL | top `final.v` | pass (T22); on T23 not run yet |
+| power cycle, gate level | the same sequence on the top's final netlist (Icarus, kit models), partitions as RTL | top `final.v` | pass (T23) |
 | flat timing | `sta` on both netlists and SPEFs, func and shift at SS and FF | both `final.v` | pass (T23): setup +6.9 ps at SS, hold +6.4 ps at FF (inside a partition), out of the partitions +14.8 ps; both modes (T16: fail, hold -6.2 ps) |
 | views against flat | hierarchical and flat slack at every partition bus, within 5 ps (`make check-hier-flat`, in `make checks` from c077c41) | T23's top with P18's views | pass: every class within 3.5 ps, hold out of the partitions within 0.9 ps (with c077c41's views, before the early arcs: up to 9.1 ps worse with the views) |
 | levels | SLVT share, utilization, outlines, cell counts | both `final.odb` | pass (T23 and P18, 274,084 cells) |
-| IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` over one extent a level | sign-off outputs | pass (S14, T22); from S16 and T23 not run yet |
+| IR maps | drop of every rail from the sign-off runs, drawn into `runs/ir/` over one extent a level | sign-off outputs | pass (S16, T23) |
 | shift views | the partition's shift views against its func views at SS, TT and FF, within 0.01 ps | partition views | pass (P18, `make check-shift-views`: 326 arcs a corner, largest difference 0.00092 ps) |
 | floorplan | the partition's macro, pin and halo rules | partition `place.odb` | pass (in CI) |
 | floorplan, top | pin order and sides, partition row and spacing, bump lattice by rail, routing layers, M6 straps joined to M7 | top `final.odb`; in CI the grid on the placed partition's views | pass (T23 final; CI on ce4cec9) |
 
 Each check fails on a missing tool or file, a crash, a time-out or a missing result line, and `make checks` runs
-each on its bad case in `tests/cases/` and requires the failure it looks for. On T23 the checks run by hand beside
-its sign-off passed and their bad cases failed (flat timing, views against flat, clamps, levels, floorplan, UPF);
-the others were stopped when `make -k checks`, the last step of `make -j2 signoff`, began beside them, and that run
-has not ended yet. On T22 and P18 every check passed and every bad case failed in `make -k checks` at fa001fd.
+each on its bad case in `tests/cases/` and requires the failure it looks for. On T23 and P18 every check passed, and
+every bad case failed, in `make -k checks`, the last step of `make -j2 signoff` at 4d4a513 (08:33 to 09:38, after
+the top's sign-off); `make -j2 signoff` ended with status 0.
 
 ## Layout of the repository
 
@@ -158,9 +157,8 @@ Closed:
 - The top at fed02e5, on P18: SIGNOFF PASS in T23 (`make top-backend` at fed02e5 from synthesis, then `make -j2
   signoff` at 4d4a513; `runs/bist_power.rst`, "The top on P18: T23"), recorded in `runs/signoff.csv`: 29
   checks, setup +9.7 ps at SS, hold +13.9 ps at FF (+21.0 ps at TT), port skew 22.5 ps, clock-pin slew
-  53.9 ps, IR drop 1.33%, 1.32% and 0.82%, 654.9 mW, 35,844 top cells. Its own checks of flat timing (setup
-  +6.9 ps, hold +6.4 ps), views against flat timing (within 3.5 ps on every class), clamps, levels, floorplan and
-  UPF pass, run by hand beside the sign-off; `make -k checks` has not ended yet. No ECO script
+  53.9 ps, IR drop 1.33%, 1.32% and 0.82%, 654.9 mW, 35,844 top cells. Its own checks pass in `make -k checks`
+  (flat timing setup +6.9 ps, hold +6.4 ps; views against flat timing within 3.5 ps on every class). No ECO script
   or patch was written for the change of fed02e5, or of 24f6a7d: the top was laid out again from synthesis, and
   its two ECO stages are the flow's own. At 24f6a7d the top passed sign-off as T22 (`runs/bist_walk.rst`).
 - At the RTL before 24f6a7d, the top: SIGNOFF PASS in T17 (a55117c, `runs/top_closure.rst`, "The views' clock-to-output arcs, and the
