@@ -103,7 +103,8 @@ bench folder among its inputs, so it ran again through ``make signoff-port`` (``
 6 --record``) beside the top's layout: S15 at 647016d (03:55 to 04:26) and S16 at bb2d404 (05:47 to 06:21), after
 the bench changed. Both gave SIGNOFF PASS with 28 checks and S13's figures (setup +6.9 ps at SS, hold +6.4 ps at
 FF, 79.5 mW), so the partition's row in ``runs/signoff.csv`` did not change. Its coverage and mutants are
-unchanged too: lines 96.2%, branches 97.5%, mutants 30 of 30 and 20 of 20 (one control mutant set aside by rule).
+unchanged too: lines 96.2%, branches 97.5%, mutants 30 of 30 and 20 of 20 (in the control draw one
+proved equivalent and one set aside by rule).
 
 The top on P18: T23
 -------------------
@@ -123,7 +124,7 @@ first ECO (68 min)                      +10.0 ps     -10.3 ps     after its rero
 second ECO (35 min)                     +9.7 ps      +14.9 ps     after its reroute and swap round
 ======================================  ===========  ===========  ==================================================
 
-The first ECO put 4 clock buffers on four leaf nets for clock-pin slew, 13 delay buffers at seven of the power
+The first ECO put 4 clock buffers on four leaf nets for clock-pin slew, 13 delay buffers at six of the power
 sequencer's isolation flops (copy 0 read 75.5 ps before the mean clock arrival of 597.8 ps), moved copy 1's flop,
 18.8 ps late, to the clock net of copy 0's flop beside it, inserted 7 slew buffers, resized 20 cells for setup and
 inserted 309 hold buffers, and rerouted 673 nets. Its reroute stopped once on DRT-1231
