@@ -31,6 +31,10 @@ P15    afg_port    e6ef192      GDS, S11 PASS   +5.6        0         +5.0      
 P16    afg_port    24f6a7d      ECO             +3.6        --        +9.1      0         0      -- (21)
 P17    afg_port    3d5be55      GDS, S12 FAIL   +3.4        0         +1.0      0         0      29,784 / 57.0% (22)
 P18    afg_port    8189545      GDS, S13 PASS   +6.9        0         +6.4      0         0      29,780 / 57.0% (23)
+S15    afg_port    647016d      sign-off of     +6.9        0         +6.4      0         0      29,780 / 57.0% (27)
+                                P18, PASS
+S16    afg_port    bb2d404      sign-off of     +6.9        0         +6.4      0         0      29,780 / 57.0% (27)
+                                P18, PASS
 P17a   afg_port    (24)         global route    +25.7       --        +11.7     0         --     -- (24)
 P17b   afg_port    (24)         global route    +25.4       --        +12.0     0         --     -- (24)
 P17c   afg_port    (24)         global route    +9.6        --        +12.0     0         --     -- (24)

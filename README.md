@@ -159,8 +159,8 @@ Closed:
   checks, setup +9.7 ps at SS, hold +13.9 ps at FF (+21.0 ps at TT), port skew 22.5 ps, clock-pin slew
   53.9 ps, IR drop 1.33%, 1.32% and 0.82%, 654.9 mW, 35,844 top cells. Its own checks pass in `make -k checks`
   (flat timing setup +6.9 ps, hold +6.4 ps; views against flat timing within 3.5 ps on every class). No ECO script
-  or patch was written for the change of fed02e5, or of 24f6a7d: the top was laid out again from synthesis, and
-  its two ECO stages are the flow's own. At 24f6a7d the top passed sign-off as T22 (`runs/bist_walk.rst`).
+  or patch was written for the change of fed02e5 (the top was laid out again from synthesis, and its two ECO
+  stages are the flow's own) nor for that of 24f6a7d (both levels laid out again from their floorplans). At 24f6a7d the top passed sign-off as T22 (`runs/bist_walk.rst`).
 - At the RTL before 24f6a7d, the top: SIGNOFF PASS in T17 (a55117c, `runs/top_closure.rst`, "The views' clock-to-output arcs, and the
   second ECO: T17"), recorded in `runs/signoff.csv`: slack in func and shift at SS, TT and FF (setup +10.2 ps,
   hold +15.0 ps at FF, +21.7 ps at TT), clocks (port skew and clock-pin slew, open since T6, closed by the ECO's
