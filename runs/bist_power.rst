@@ -234,4 +234,6 @@ CI
 --
 
 ``.ci/run`` from a clean clone of c7601e0 with an empty HOME passed in 1,946 s (beside ``make -k checks`` and M13).
-The commits after it change the bench's structure (f2724fb, run in M13) and records only.
+The commits after it change the bench's structure (f2724fb, run in M13) and records only. It passed again from a
+clean clone of e743cc9 in 1,742 s, beside no other run; the commits after that change records and pending rows
+only.
