@@ -112,7 +112,7 @@ clock           ``func``    ``shift``    setup / hold uncertainty  used by
 The two clocks are asynchronous to each other, and the block needs no phase relation between them. Timing is signed
 off in both modes at SS (0.63 V, 100 C) and FF, with 5% OCV derates. ``core_clk`` enters at the north centre and
 reaches the partitions through a designed H-tree and one clock gate for each partition. The clock trees are inside
-the Liberty models. In T13 the top's 5,400 core registers see the clock 596.4 ps after the pin on average at SS, and
+the Liberty models. In T23 the top's 5,400 core registers see the clock 598.5 ps after the pin on average at SS, and
 the 14 registers on core port paths (the sequencer's isolation flops among them) are held within 40 ps of that mean.
 
 ``core_rst_n`` and ``host_rst_n`` are asynchronous and active low, and either may be asserted alone or with the
@@ -244,5 +244,5 @@ Open items
 * Release 1.0 is not made. It needs both levels' SIGNOFF PASS from one ``make signoff`` of a clean checkout; T23
   was built from synthesis, but in a build folder that kept the partition's stages (P18) from an earlier run of the
   same inputs, and its sign-off ran in a second make.
-* The top's logic is placed by the global placer alone, and the top is over twice its planned size (37,570 routed
+* The top's logic is placed by the global placer alone, and the top is over twice its planned size (35,844 routed
   cells against about 16,000, T23).
