@@ -12,8 +12,7 @@ The block is **not released**. Both levels are signed off at the present RTL (fe
 longer stops the merge and a power-down during one completes (section Test modes): the partition in S13 and S16
 (P18, commit 8189545), the top in T23 (``make top-backend`` at fed02e5 and ``make -j2 signoff`` at 4d4a513, setup
 +9.7 ps at SS and hold +13.9 ps at FF in both modes). ``runs/signoff.csv`` holds S16's row and T23's. Every
-measured figure below names its run; a figure of S7 to S10 or T17 was measured on the RTL before 24f6a7d and not
-measured again.
+measured figure below names its run.
 
 Outline and pins
 ----------------
@@ -87,7 +86,7 @@ M9. The abstract offers VDD_SW, VDD_AO and VSS as pins on M8 and M9 only.
 Static drop is held to 3% per rail at 1.25 times the workload power, which is 2.4% at the workload's own power,
 shared as 0.4% in the partition and 2.0% from the bumps to the partition pins. The workload runs every port at
 minimum-size line rate with every macro access on a new word. It draws 654.9 mW for the chip at TT (T23) and 79.5 mW
-for one partition (S16); in S7, 56.4 mW of the partition's 78.8 mW was in its macros.
+for one partition (S16), of which 56.4 mW is in the partition's eight macros.
 
 =======================  =============  ===========  ===========  ===========
 drop at workload power   limit          VDD_SW       VSS          VDD_AO

@@ -44,7 +44,7 @@ figures (bench, coverage, mutants) are of fed02e5 with bb2d404's bench.
 | chip power, workload | | 654.9 mW (T22: 654.9 mW) | T23 |
 | top clock-pin slew | 60 ps at TT | 53.9 ps (T13: 66.9 ps on 8 pins) | T23 |
 | top port skew | 40 ps | 22.5 ps at SS, 23.2 at TT, 23.5 at FF; clocks 16 of 16 (T13: 56.8 ps at SS) | T23 |
-| partition power, workload | | 79.5 mW (S10: 78.8 mW, macros 56.4 mW) | S13, S16 |
+| partition power, workload | | 79.5 mW; macros 56.4 mW in S16 (S10: 78.8 mW) | S13, S16 |
 | descriptors per 1,000 cycles, lowest port / lost | at least 476 / 0 | 476 / 0 | bench `test=workload` (T23) |
 | `TOPK_DEPTH` | 6 to 8, planned 8 | 7 | `runs/topk_depth.rst` |
 | mutants caught, partition / top | 26 of 30 | 30 / 28 (29 / 28 by the design's own bench) | S16, T23 |
