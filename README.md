@@ -80,7 +80,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 A stage is redone when the content of its inputs changes, not their dates. `build/` is a link to a folder
 outside the checkout. `.ci/run` took 23 minutes from a clean clone with an empty HOME on the present machine
-(commit ce4cec9, 1,376 s), and passed from a clean clone with an empty HOME at 3d5be55 (1,530 s) at 4dcbb3c (1,654 s, beside the top's layout), at 010c6f5 (1,670 s, beside no other run) at c7601e0 (1,946 s, beside the own checks and a function run) and at e743cc9 (1,742 s, beside no other run). At 62731d7 it failed in `ci-early`: the top's SDC looked for a view derate
+(commit ce4cec9, 1,376 s), and passed from a clean clone with an empty HOME at 3d5be55 (1,530 s) at 4dcbb3c (1,654 s, beside the top's layout), at 010c6f5 (1,670 s, beside no other run) at c7601e0 (1,946 s, beside the own checks and a function run), at e743cc9 (1,742 s, beside no other run) and at e272c22 (1,758 s, beside no other run). At 62731d7 it failed in `ci-early`: the top's SDC looked for a view derate
 file that the early check, with no partition built, does not have. 58ddb5d fixes that; on the same clone
 `ci-early`, `ci-floorplan` and `ci-floorplan-top` then passed (13 minutes), and the whole `.ci/run` then passed from a
 clean clone with an empty HOME at baa68cb (2,323 s, beside no other run). With P13 merged and the views
